@@ -1,0 +1,99 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= main
+NUM_CORES ?= 8
+WORK_HOME := $(CURDIR)/build/flow
+PLATFORM_NAME := asap7
+DESIGN := sucrose_mfnr
+
+RESULTS := $(WORK_HOME)/results/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
+OBJECTS := $(WORK_HOME)/objects/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
+STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SETTINGS := $(FLOW_HOME) $(FLOW_VARIANT) $(NUM_CORES) $(DONT_USE)
+
+# stage inputs
+INPUTS_synth := $(RTL) constraints/sucrose_mfnr_func.sdc flow/config.mk
+INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+INPUTS_place := flow/scripts/pins.tcl
+INPUTS_cts := flow/scripts/post_cts.tcl
+INPUTS_route :=
+INPUTS_final :=
+
+PREVIOUS_floorplan := synth
+PREVIOUS_place := floorplan
+PREVIOUS_cts := place
+PREVIOUS_route := cts
+PREVIOUS_final := route
+
+.PHONY: all synth floorplan place cts route final ci-flow early check-floorplan clean FORCE
+all: final
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+ci-flow: place check-floorplan early
+
+# content stamps
+# A key holds the hash of a stage's inputs and of the stage before it. It is rewritten only when that hash
+# changes, so a fresh checkout with new file dates rebuilds nothing that is current.
+$(STAMPS)/synth.key: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SETTINGS)'; sha256sum $(INPUTS_synth); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.SECONDEXPANSION:
+.PRECIOUS: $(STAMPS)/%.key
+$(STAMPS)/%.key: $$(STAMPS)/$$(PREVIOUS_$$*).key FORCE
+	@{ cat $(STAMPS)/$(PREVIOUS_$*).key; sha256sum /dev/null $(INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# flow stages
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	cp $< $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	cp $< $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+	$(ORFS) do-cts
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+	$(ORFS) do-route
+	cp $< $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	cp $< $@
+
+# checks
+check-floorplan: place
+	$(ORFS) vars
+	FLOW_VARS=$(OBJECTS)/vars.tcl PLACED_DB=$(RESULTS)/3_place.odb SYNTH_STAT=$(WORK_HOME)/reports/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)/synth_stat.txt \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.odb
+
+clean:
+	rm -rf $(WORK_HOME)
+
+FORCE:

@@ -1,0 +1,69 @@
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+
+# axi clock
+# The SoC divides clk by two outside the block and keeps the rising edges aligned.
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_ports aclk]
+
+# clock margins
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The SoC keeps the clk and aclk ports aligned only within 20 ps, so paths between the two clocks carry 20 ps more.
+set_clock_uncertainty -setup 50 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 50 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have only a typical view, so they carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+
+# test mode
+# Functional mode holds the scan enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# pixel input
+set core_clock [at_mean_arrival clk]
+set_input_delay {*}$core_clock -max 400 [get_ports in_*]
+set_input_delay {*}$core_clock -min 0 [get_ports in_*]
+
+# merged output
+set_output_delay {*}$core_clock -max 450 [get_ports out_*]
+set_output_delay {*}$core_clock -min 0 [get_ports out_*]
+
+# core reset
+# rst_n comes from the SoC reset synchronizer beside the block.
+set_input_delay {*}$core_clock -max 400 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+
+# axi interface
+set axi_clock [at_mean_arrival aclk]
+set_input_delay {*}$axi_clock -max 1100 [get_ports s_axi_* -filter "direction == input"]
+set_input_delay {*}$axi_clock -min 0 [get_ports s_axi_* -filter "direction == input"]
+set_output_delay {*}$axi_clock -max 1100 [get_ports s_axi_* -filter "direction == output"]
+set_output_delay {*}$axi_clock -min 0 [get_ports s_axi_* -filter "direction == output"]
+
+# axi reset
+# aresetn also reaches the core clock domain for the power-on reset of the frame set, so its budget must fit
+# within one core clock cycle after an aclk edge.
+set_input_delay {*}$axi_clock -max 400 [get_ports aresetn]
+set_input_delay {*}$axi_clock -min 0 [get_ports aresetn]
+
+# scan ports
+# The tester drives the chains only in shift mode. In functional mode scan_in is held and scan_out is not observed.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

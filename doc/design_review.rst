@@ -1,0 +1,150 @@
+==========================
+Sucrose-MFNR design review
+==========================
+
+The table lists the faults found in the plan of Sucrose-MFNR before design
+work, each with the case that fails, its severity, the fix that the
+specification now carries and the testbench run or run record that covers it.
+None of these runs exists yet, and each is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Frame B starts at the minimum gap after the flush of frame A. If a
+       single set of settings switched at ``in_sof``, the noise table and the
+       ramp would change while the last 8 to 18 quads of row H-1 of frame A
+       are still in the pipeline, and these quads would be merged with the
+       settings of frame B. Border multiplexers driven by one frame counter
+       fail in the same way.
+     - high
+     - Each beat carries its position flags and a start-of-frame marker. The
+       noise model and the weight unit load an active copy when the marker
+       reaches them, and the border multiplexers use the flags of the beat in
+       hand.
+     - ``back_to_back`` with different tables and ramps, compared quad by
+       quad with the model (planned)
+   * - DR-2
+     - A rewrite of the 33 knots and ``UPDATE`` takes 34 writes, at least
+       136 ``clk`` cycles. An ``in_sof`` in the middle of it would give a
+       frame with knots 0 to 14 new and 15 to 32 old. An ``in_sof`` while
+       ``aresetn`` is 0 would copy reset values.
+     - medium
+     - The copy at ``in_sof`` is made only while ``UPDATE`` is set, and it
+       clears ``UPDATE``. Any settings write and ``aresetn`` clear
+       ``UPDATE``.
+     - ``update`` and ``resets`` (planned)
+   * - DR-3
+     - ``rst_n`` alone at row 100 of a stripe of 1,500 rows drops about
+       1,056 beats in flight and the rest of the stripe. Their credits do not
+       return. The aligner stops before the next ``in_sof``, and the stream
+       hangs. A rule that drops the beats of a frame at an early ``in_sof``
+       loses credits in the same way.
+     - medium
+     - Each accepted beat gives one output beat. An ``in_sof`` inside a frame
+       is taken as an ordinary beat and sets ``SOF_IN_FRAME``. The interface
+       lists the credit loss of each case that drops beats, and the
+       integration notes require the credit loop to be reset with ``rst_n``.
+     - Beat counts in all runs, ``errors`` and ``resets`` (planned)
+   * - DR-4
+     - An error toggle on ``clk`` and its copy on ``aclk`` both hold 1.
+       ``rst_n`` alone clears the toggle and raises a sticky error without a
+       cause. ``aresetn`` alone clears the copy, and a read in the first
+       cycle after the reset shows an error.
+     - medium
+     - No toggle crosses. Events are held for two ``clk`` cycles and sampled
+       by one ``aclk`` edge, and the sticky bits are kept on ``aclk``.
+     - ``resets``, each reset alone after an error and a ``STATUS`` read in
+       the first cycle after it (planned)
+   * - DR-5
+     - A valid flop inside a gated group keeps its value once the gate
+       closes. As a result ``out_valid`` stays 1 after ``out_eof`` and the
+       last quad repeats. Stopping the datapath at the last flush beat
+       freezes 29 quads inside the pipeline.
+     - medium
+     - Valid flops, ``out_valid`` and control registers are on the free
+       clock, and only data groups are gated, by the valid bit that enters
+       them. The datapath stops only after the pipeline has drained.
+     - ``workload``, ``bubbles`` and ``back_to_back`` with ``out_valid`` at 0
+       in the gap after ``out_eof``, also on the netlist (planned)
+   * - DR-6
+     - With a reference at 4,095 and an alternate at 0 the sum difference is
+       36,855. With sigma below 4 DN the distance needs more than 10 bits,
+       and the interpolated inverse sigma has 11 more fraction bits. Neither
+       saturation nor rounding was defined, and no bit-exact model could be
+       written.
+     - medium
+     - The distance is u6.4 in sigma units, truncated and saturated at
+       1,023. The interpolated inverse sigma is rounded toward minus infinity
+       to 16 bits. Both are defined bit for bit in the model.
+     - ``extremes`` (planned)
+   * - DR-7
+     - With the 9-pixel sum as the index, the largest sum (36,855) reaches
+       segment 17, and knots 19 to 32 are not read.
+     - medium
+     - The index is ``x = (7 * sum) >> 2``, which maps the largest sum to
+       segment 31 and uses all 33 knots.
+     - ``extremes``, a brightness sweep that reads all knots, with coverage
+       (planned)
+   * - DR-8
+     - The ``clk`` tree reaches about 13,000 flops and the macros with about
+       280 ps of insertion delay at SS, the ``aclk`` tree about 800 flops
+       with about 90 ps. Each setting bit from ``aclk`` to ``clk`` then
+       misses hold by about 150 ps, which needs about 4,000 hold buffers.
+     - medium
+     - After the tree is built, the ``aclk`` root is delayed until its mean
+       register arrival matches that of ``clk`` within 20 ps at SS and FF.
+     - Clock-tree run record with both mean arrivals at SS and FF and the
+       hold-buffer count (planned)
+   * - DR-9
+     - With supply pins on M6 under the M7 routing of the block, the SoC grid
+       can join only at the west and east edges. Fed that way, the macro row
+       alone drops about 76 mV (12%) against the limit of 3%.
+     - medium
+     - M7 straps over the M6 straps, and the supply pins of the block on M7.
+     - Grid and IR run record with the supply pins on M7, and the LEF
+       abstract (planned)
+   * - R2-1
+     - After a core reset in mid-frame the aligner is short of credits. If
+       it continues from its stripe position without ``in_sof``, each of its
+       beats is dropped as a stray beat and the stream hangs.
+     - medium
+     - The integration notes require the stripe position and the credit
+       count of the aligner and the frame state of the raw writer to be reset
+       with ``rst_n``. The first beat after the reset then carries ``in_sof``.
+     - ``resets``, with a source that obeys the credits (planned)
+   * - R2-2
+     - A half-written inverse-sigma table is copied into a frame, after
+       ``rst_n`` alone if the first ``in_sof`` copied in any case, or when
+       software rewrites the table after setting ``UPDATE``.
+     - medium
+     - The copy is made only while ``UPDATE`` is set, and any settings write
+       clears ``UPDATE``. The frame set is kept through ``rst_n`` alone and
+       takes the reset values only at the power-on reset of both domains.
+       Software sets ``UPDATE`` after its last settings write.
+     - ``update`` and ``resets`` (planned)
+   * - R2-3
+     - The skew between the ``clk`` and ``aclk`` ports has no budget, and
+       the paths between the clocks are not bounded at the boundary.
+     - medium
+     - The integration notes require the two ports to be aligned within
+       20 ps at the block boundary. The constraints add 20 ps to the setup
+       and the hold uncertainty of every path between the two clocks.
+     - Timing run of the ``func`` constraints with the added uncertainty
+       (planned)
+   * - R2-4
+     - Beats without ``in_sof`` arrive during the flush (a frame longer than
+       ``FRAME_ROWS``) or between frames (a short frame), and their handling
+       was not defined.
+     - low
+     - They are dropped and set ``STRAY_BEAT``. An ``in_sof`` during the
+       flush is dropped and sets ``SOF_IN_FLUSH``. Each dropped beat loses its
+       credit. Recovery needs a reset of the block, the aligner and the raw
+       writer together, as the integration notes state.
+     - ``errors`` (planned)
