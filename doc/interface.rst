@@ -390,7 +390,7 @@ writes. Bits outside the fields read 0 and ignore writes. Writes to ``ID`` and
      - ``BUSY``
      - RO
      - 0
-     - A frame, its flush or its last quads are in progress
+     - A frame or its flush is being taken in at the ingress
    * - ``FRAME_ROWS``
      - 11:0
      - ``FRAME_ROWS``
@@ -417,9 +417,10 @@ writes. Bits outside the fields read 0 and ignore writes. Writes to ``ID`` and
      - 2^20 / (9 sigma) at the noise index 2048i
 
 ``BUSY`` is a live level. It is 1 from the cycle after the edge that accepts
-``in_sof`` until the cycle that carries ``out_eof``, and a read accepted in
-that span, more than two ``clk`` cycles from either end, returns 1. It is 0
-when no frame is in progress and the pipeline is empty.
+``in_sof`` until the last flush beat has left the ingress, and a read accepted
+in that span, more than two ``clk`` cycles from either end, returns 1. The last
+quads of the frame leave the output L cycles after ``BUSY`` falls, so software
+that must see the frame complete waits for ``out_eof`` at the raw writer.
 
 The reset values of the knots follow ``K[i] = floor(2^20 / (9 * sqrt(4 +
 0.5 * m_i)))`` with ``m_i = 2048 * i * 4 / (7 * 9)``, the mean at knot i, for

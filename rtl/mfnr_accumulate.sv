@@ -1,21 +1,58 @@
-module mfnr_accumulate (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         valid,
-  input  logic [23:0]  weight,
-  input  logic [47:0]  ref_quad,
-  input  logic [143:0] alt_quads,
-  output logic         valid_out,
-  output logic [83:0]  numerator,
-  output logic [9:0]   denominator
+module mfnr_accumulate #(
+  parameter int ALTERNATES = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     valid,
+  input  logic [8*ALTERNATES-1:0]  weight,
+  input  logic [47:0]              ref_quad,
+  input  logic [48*ALTERNATES-1:0] alt_quads,
+  output logic                     valid_out,
+  output logic [83:0]              numerator,
+  output logic [9:0]               denominator
 );
 
   localparam int LATENCY = 3;
   localparam int WIDTH = 21;
 
+  // rows left after some levels of carry-save adders
+  function automatic int reduced(int height, int levels);
+    for (int level = 0; level < levels; level++) begin
+      height = height - height / 3;
+    end
+    return height;
+  endfunction
+
+  function automatic int levels_to_two(int height);
+    int levels;
+    levels = 0;
+    while (reduced(height, levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int ROWS = 8 * ALTERNATES + 1;
+  localparam int FIRST_LEVELS = 4;
+  localparam int PARTIALS = reduced(ROWS, FIRST_LEVELS);
+  localparam int SECOND_LEVELS = levels_to_two(PARTIALS);
+
+  typedef logic [WIDTH-1:0] tree_t [ROWS];
+
   function automatic logic [2*WIDTH-1:0] carry_save(logic [WIDTH-1:0] first, logic [WIDTH-1:0] second, logic [WIDTH-1:0] third);
     return {WIDTH'(((first & second) | (first & third) | (second & third)) << 1), first ^ second ^ third};
+  endfunction
+
+  // one level over the first height rows, the rows left over move down behind the adders
+  function automatic tree_t reduce(tree_t rows, int height);
+    reduce = '{default: '0};
+    for (int group = 0; group < height / 3; group++) begin
+      {reduce[2*group+1], reduce[2*group]} = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+    for (int row = height - height % 3; row < height; row++) begin
+      reduce[row-height/3] = rows[row];
+    end
   endfunction
 
   logic [LATENCY:1] valid_stage;
@@ -56,11 +93,19 @@ module mfnr_accumulate (
   );
 
   // weight sum
+  logic [9:0] weight_sum;
   logic [9:0] denominator_stage1;
   logic [9:0] denominator_stage2;
 
+  always_comb begin
+    weight_sum = 10'd128;
+    for (int alternate = 0; alternate < ALTERNATES; alternate++) begin
+      weight_sum = weight_sum + 10'(weight[8*alternate +: 8]);
+    end
+  end
+
   always_ff @(posedge stage1_clk) begin
-    denominator_stage1 <= 10'd128 + 10'(weight[7:0]) + 10'(weight[15:8]) + 10'(weight[23:16]);
+    denominator_stage1 <= weight_sum;
   end
 
   always_ff @(posedge stage2_clk) begin
@@ -73,67 +118,53 @@ module mfnr_accumulate (
 
   for (genvar position = 0; position < 4; position++) begin : g_position
     // weight bits times alternate pixels, and the reference times 128
-    logic [WIDTH-1:0] rows [25];
-    logic [WIDTH-1:0] level1 [17];
-    logic [WIDTH-1:0] level2 [12];
-    logic [WIDTH-1:0] level3 [8];
-    logic [WIDTH-1:0] level4 [6];
+    tree_t rows;
+    tree_t first_tree;
 
     always_comb begin
-      for (int alternate = 0; alternate < 3; alternate++) begin
+      for (int alternate = 0; alternate < ALTERNATES; alternate++) begin
         for (int bit_index = 0; bit_index < 8; bit_index++) begin
           rows[8*alternate+bit_index] = weight[8*alternate+bit_index] ? WIDTH'(alt_quads[48*alternate+12*position +: 12]) << bit_index : '0;
         end
       end
-      rows[24] = WIDTH'(ref_quad[12*position +: 12]) << 7;
+      rows[ROWS-1] = WIDTH'(ref_quad[12*position +: 12]) << 7;
     end
 
-    // carry-save tree
+    // carry-save levels ahead of the register
     always_comb begin
-      for (int group = 0; group < 8; group++) begin
-        {level1[2*group+1], level1[2*group]} = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
+      first_tree = rows;
+      for (int level = 0; level < FIRST_LEVELS; level++) begin
+        first_tree = reduce(first_tree, reduced(ROWS, level));
       end
-      level1[16] = rows[24];
-      for (int group = 0; group < 5; group++) begin
-        {level2[2*group+1], level2[2*group]} = carry_save(level1[3*group], level1[3*group+1], level1[3*group+2]);
-      end
-      level2[10] = level1[15];
-      level2[11] = level1[16];
-      for (int group = 0; group < 4; group++) begin
-        {level3[2*group+1], level3[2*group]} = carry_save(level2[3*group], level2[3*group+1], level2[3*group+2]);
-      end
-      for (int group = 0; group < 2; group++) begin
-        {level4[2*group+1], level4[2*group]} = carry_save(level3[3*group], level3[3*group+1], level3[3*group+2]);
-      end
-      level4[4] = level3[6];
-      level4[5] = level3[7];
     end
 
-    logic [WIDTH-1:0] partial_stage1 [6];
+    logic [WIDTH-1:0] partial_stage1 [PARTIALS];
 
     always_ff @(posedge stage1_clk) begin
-      partial_stage1 <= level4;
+      for (int row = 0; row < PARTIALS; row++) begin
+        partial_stage1[row] <= first_tree[row];
+      end
     end
 
-    logic [WIDTH-1:0] level5 [4];
-    logic [WIDTH-1:0] level6 [3];
-    logic [WIDTH-1:0] level7 [2];
+    // remaining levels down to sum and carry
+    tree_t second_tree;
 
     always_comb begin
-      for (int group = 0; group < 2; group++) begin
-        {level5[2*group+1], level5[2*group]} = carry_save(partial_stage1[3*group], partial_stage1[3*group+1], partial_stage1[3*group+2]);
+      second_tree = '{default: '0};
+      for (int row = 0; row < PARTIALS; row++) begin
+        second_tree[row] = partial_stage1[row];
       end
-      {level6[1], level6[0]} = carry_save(level5[0], level5[1], level5[2]);
-      level6[2] = level5[3];
-      {level7[1], level7[0]} = carry_save(level6[0], level6[1], level6[2]);
+      for (int level = 0; level < SECOND_LEVELS; level++) begin
+        second_tree = reduce(second_tree, reduced(PARTIALS, level));
+      end
     end
 
     logic [WIDTH-1:0] sum_stage2;
     logic [WIDTH-1:0] carry_stage2;
 
     always_ff @(posedge stage2_clk) begin
-      sum_stage2 <= level7[0];
-      carry_stage2 <= level7[1];
+      sum_stage2 <= second_tree[0];
+      carry_stage2 <= second_tree[1];
     end
 
     // numerator

@@ -41,12 +41,17 @@ module mfnr_delay #(
       .gated_clk   (stage_clk)
     );
 
+    // each stage holds the complement of its input, so the kit's QN-only flops chain without inverters
     always_ff @(posedge stage_clk) begin
-      data <= stage_data_in;
+      data <= ~stage_data_in;
     end
   end
 
   assign valid_out = g_stage[STAGES-1].valid;
-  assign data_out = g_stage[STAGES-1].data;
+  if (STAGES % 2 == 1) begin : g_odd
+    assign data_out = ~g_stage[STAGES-1].data;
+  end else begin : g_even
+    assign data_out = g_stage[STAGES-1].data;
+  end
 
 endmodule

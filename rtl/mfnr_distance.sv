@@ -1,14 +1,16 @@
-module mfnr_distance (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         valid,
-  input  logic [63:0]  ref_sums,
-  input  logic [191:0] alt_sums,
-  input  logic         inv_valid,
-  input  logic [63:0]  inv_sigma,
-  output logic         valid_out,
-  output logic [29:0]  distance
+module mfnr_distance #(
+  parameter int ALTERNATES = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     valid,
+  input  logic [63:0]              ref_sums,
+  input  logic [64*ALTERNATES-1:0] alt_sums,
+  input  logic                     inv_valid,
+  input  logic [63:0]              inv_sigma,
+  output logic                     valid_out,
+  output logic [10*ALTERNATES-1:0] distance
 );
 
   localparam int NOISE_LATENCY = 5;
@@ -73,12 +75,12 @@ module mfnr_distance (
     );
   end
 
-  logic [9:0] clamped [3][4];
+  logic [9:0] clamped [ALTERNATES][4];
 
-  for (genvar alternate = 0; alternate < 3; alternate++) begin : g_alternate
+  for (genvar alternate = 0; alternate < ALTERNATES; alternate++) begin : g_alternate
     for (genvar position = 0; position < 4; position++) begin : g_position
       // absolute difference of the sums, subtract then negate
-      logic [16:0] signed_stage1;
+      logic [16:0] signed_difference_stage1;
       logic [15:0] difference_stage2;
       logic [15:0] difference_stage3;
       logic [15:0] difference_stage4;
@@ -86,11 +88,11 @@ module mfnr_distance (
       logic [17:0] triple_stage5;
 
       always_ff @(posedge stage_clk[1]) begin
-        signed_stage1 <= {1'b0, ref_sums[16*position +: 16]} - {1'b0, alt_sums[64*alternate+16*position +: 16]};
+        signed_difference_stage1 <= {1'b0, ref_sums[16*position +: 16]} - {1'b0, alt_sums[64*alternate+16*position +: 16]};
       end
 
       always_ff @(posedge stage_clk[2]) begin
-        difference_stage2 <= signed_stage1[16] ? 16'(-signed_stage1) : signed_stage1[15:0];
+        difference_stage2 <= signed_difference_stage1[16] ? 16'(-signed_difference_stage1) : signed_difference_stage1[15:0];
       end
 
       always_ff @(posedge stage_clk[3]) begin

@@ -1,17 +1,24 @@
-module mfnr_distance_buffer (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        valid,
-  input  logic [8:0]  column,
-  input  logic [3:0]  edges,
-  input  logic [29:0] distance,
-  input  logic [23:0] residual,
-  output logic        valid_out,
-  output logic [32:0] score
+module mfnr_distance_buffer #(
+  parameter int ALTERNATES = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     valid,
+  input  logic [8:0]               column,
+  input  logic [3:0]               edges,
+  input  logic [10*ALTERNATES-1:0] distance,
+  input  logic [8*ALTERNATES-1:0]  residual,
+  output logic                     valid_out,
+  output logic [11*ALTERNATES-1:0] score
 );
 
   localparam int LATENCY = 4;
+  localparam int ROW_WIDTH = 10 * ALTERNATES;
+
+  if (2 * ROW_WIDTH > 64) begin : g_word_check
+    $error("a distance buffer word holds two rows of at most three alternates");
+  end
 
   // largest of a column under the current row flags
   function automatic logic [9:0] column_maximum(logic [39:0] variants, logic top, logic bottom);
@@ -86,14 +93,14 @@ module mfnr_distance_buffer (
   // write-back slots
   // A beat's word is written with the read of the third beat after it, which goes to the
   // other bank. The slots advance with each beat, so gaps in the stream only delay the write.
-  logic [2:0]  slot_valid;
-  logic [8:0]  slot_column [3];
-  logic [59:0] slot_word [3];
-  logic        slot_column_clk;
-  logic        slot_word_clk;
-  logic        write_back;
-  logic [1:0]  fill_slot;
-  logic [59:0] fill_word;
+  logic [2:0]             slot_valid;
+  logic [8:0]             slot_column [3];
+  logic [2*ROW_WIDTH-1:0] slot_word [3];
+  logic                   slot_column_clk;
+  logic                   slot_word_clk;
+  logic                   write_back;
+  logic [1:0]             fill_slot;
+  logic [2*ROW_WIDTH-1:0] fill_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,7 +163,7 @@ module mfnr_distance_buffer (
     .read_address  (column[8:1]),
     .write_enable  (write_back & ~slot_column[2][0]),
     .write_address (slot_column[2][8:1]),
-    .write_data    ({4'b0000, slot_word[2]}),
+    .write_data    (64'(slot_word[2])),
     .read_data     (even_data)
   );
 
@@ -168,20 +175,20 @@ module mfnr_distance_buffer (
     .read_address  (column[8:1]),
     .write_enable  (write_back & slot_column[2][0]),
     .write_address (slot_column[2][8:1]),
-    .write_data    ({4'b0000, slot_word[2]}),
+    .write_data    (64'(slot_word[2])),
     .read_data     (odd_data)
   );
 
   // beat side band while the banks read
-  logic [29:0] distance_stage1;
-  logic [3:0]  edges_stage1;
-  logic [23:0] residual_stage1;
-  logic        odd_stage1;
-  logic [29:0] distance_stage2;
-  logic [3:0]  edges_stage2;
-  logic [23:0] residual_stage2;
-  logic        odd_stage2;
-  logic [23:0] residual_stage3;
+  logic [ROW_WIDTH-1:0]    distance_stage1;
+  logic [3:0]              edges_stage1;
+  logic [8*ALTERNATES-1:0] residual_stage1;
+  logic                    odd_stage1;
+  logic [ROW_WIDTH-1:0]    distance_stage2;
+  logic [3:0]              edges_stage2;
+  logic [8*ALTERNATES-1:0] residual_stage2;
+  logic                    odd_stage2;
+  logic [8*ALTERNATES-1:0] residual_stage3;
 
   always_ff @(posedge stage1_clk) begin
     distance_stage1 <= distance;
@@ -209,14 +216,15 @@ module mfnr_distance_buffer (
   logic        right;
 
   assign word = odd_stage2 ? odd_data : even_data;
-  assign fill_word = {word[29:0], distance_stage2};
+  assign fill_word = {word[ROW_WIDTH-1:0], distance_stage2};
   assign top = edges_stage2[0];
   assign bottom = edges_stage2[1];
   assign left = edges_stage2[2];
   assign right = edges_stage2[3];
 
-  for (genvar alternate = 0; alternate < 3; alternate++) begin : g_alternate
+  for (genvar alternate = 0; alternate < ALTERNATES; alternate++) begin : g_alternate
     // column maxima for each pair of row flags: all rows, without r, without r-2, r-1 alone
+    // All four are kept, because the beat that read column 0 carries the flags of the previous output row.
     logic [9:0]  upper;
     logic [9:0]  middle;
     logic [9:0]  lower;
@@ -226,7 +234,7 @@ module mfnr_distance_buffer (
     logic [39:0] centre_variants;
     logic [39:0] left_variants;
 
-    assign upper = word[30+10*alternate +: 10];
+    assign upper = word[ROW_WIDTH+10*alternate +: 10];
     assign middle = word[10*alternate +: 10];
     assign lower = distance_stage2[10*alternate +: 10];
     assign middle_upper = maximum(middle, upper);

@@ -1,30 +1,32 @@
-module mfnr_ingress (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         in_valid,
-  input  logic         in_sof,
-  input  logic [47:0]  in_ref,
-  input  logic [143:0] in_alt,
-  input  logic [23:0]  in_residual,
-  input  logic [11:0]  frame_rows,
-  output logic         beat_valid,
-  output logic         beat_sof,
-  output logic [8:0]   beat_column,
-  output logic [3:0]   beat_window_edges,
-  output logic [3:0]   beat_output_edges,
-  output logic         beat_output_valid,
-  output logic         beat_output_sof,
-  output logic         beat_output_eof,
-  output logic [47:0]  beat_ref,
-  output logic [143:0] beat_alt,
-  output logic [23:0]  beat_residual,
-  output logic [8:0]   beat_write_column,
-  output logic         frame_start,
-  output logic         event_sof_in_frame,
-  output logic         event_sof_in_flush,
-  output logic         event_stray_beat,
-  output logic         busy
+module mfnr_ingress #(
+  parameter int ALTERNATES = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     in_valid,
+  input  logic                     in_sof,
+  input  logic [47:0]              in_ref,
+  input  logic [48*ALTERNATES-1:0] in_alt,
+  input  logic [8*ALTERNATES-1:0]  in_residual,
+  input  logic [11:0]              frame_rows,
+  output logic                     beat_valid,
+  output logic                     beat_sof,
+  output logic [8:0]               beat_column,
+  output logic [3:0]               beat_window_edges,
+  output logic [3:0]               beat_output_edges,
+  output logic                     beat_output_valid,
+  output logic                     beat_output_sof,
+  output logic                     beat_output_eof,
+  output logic [47:0]              beat_ref,
+  output logic [48*ALTERNATES-1:0] beat_alt,
+  output logic [8*ALTERNATES-1:0]  beat_residual,
+  output logic [8:0]               beat_write_column,
+  output logic                     frame_start,
+  output logic                     event_sof_in_frame,
+  output logic                     event_sof_in_flush,
+  output logic                     event_stray_beat,
+  output logic                     busy
 );
 
   localparam int LATENCY = 2;
@@ -38,11 +40,11 @@ module mfnr_ingress (
 
   logic [LATENCY:1] stage_valid;
 
-  logic         input_sof;
-  logic [47:0]  input_ref;
-  logic [143:0] input_alt;
-  logic [23:0]  input_residual;
-  logic         input_clk;
+  logic                     input_sof;
+  logic [47:0]              input_ref;
+  logic [48*ALTERNATES-1:0] input_alt;
+  logic [8*ALTERNATES-1:0]  input_residual;
+  logic                     input_clk;
 
   frame_state_t state;
   frame_state_t state_next;

@@ -31,10 +31,8 @@ module mfnr_line_buffer #(
   logic         stage2_clk;
 
   // the top bits of a word are reserved and always zero
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] even_data;
   logic [127:0] odd_data;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0]  stage1_quad;
   logic [7:0]   stage1_residual;
   logic         stage2_odd;

@@ -139,7 +139,9 @@ module mfnr_normalize (
     logic [WIDTH-1:0] partial_stage1 [4];
 
     always_ff @(posedge stage1_clk) begin
-      partial_stage1 <= level4;
+      for (int row = 0; row < 4; row++) begin
+        partial_stage1[row] <= level4[row];
+      end
     end
 
     // last compression and carry into bit 16

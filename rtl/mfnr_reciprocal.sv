@@ -12,27 +12,17 @@ module mfnr_reciprocal (
   localparam int ENTRIES = 193;
   localparam int WIDTH = 41;
 
-  typedef logic [16:0] seed_table_t [ENTRIES];
-  typedef logic [10:0] remainder_table_t [ENTRIES];
-
-  function automatic seed_table_t seed_table();
-    for (int index = 0; index < ENTRIES; index++) begin
-      seed_table[index] = 17'(33554432 / (257 + 4 * index));
-    end
+  function automatic logic [16:0] seed_value(int entry);
+    return 17'(33554432 / (257 + 4 * entry));
   endfunction
 
-  function automatic remainder_table_t remainder_table();
-    for (int index = 0; index < ENTRIES; index++) begin
-      remainder_table[index] = 11'(33554432 % (257 + 4 * index));
-    end
+  function automatic logic [10:0] remainder_value(int entry);
+    return 11'(33554432 % (257 + 4 * entry));
   endfunction
 
   function automatic logic [2*WIDTH-1:0] carry_save(logic [WIDTH-1:0] first, logic [WIDTH-1:0] second, logic [WIDTH-1:0] third);
     return {WIDTH'(((first & second) | (first & third) | (second & third)) << 1), first ^ second ^ third};
   endfunction
-
-  localparam seed_table_t SEED = seed_table();
-  localparam remainder_table_t REMAINDER = remainder_table();
 
   logic [LATENCY:1] valid_stage;
 
@@ -48,12 +38,25 @@ module mfnr_reciprocal (
 
   // seed lookup
   logic [7:0]  index;
+  logic [16:0] seed;
+  logic [10:0] remainder;
   logic        stage1_clk;
   logic [16:0] seed_stage1;
   logic [10:0] remainder_stage1;
   logic        odd_stage1;
 
   assign index = 8'(denominator[9:1] - 9'd64);
+
+  always_comb begin
+    seed = '0;
+    remainder = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (index == 8'(entry)) begin
+        seed = seed_value(entry);
+        remainder = remainder_value(entry);
+      end
+    end
+  end
 
   mfnr_clock_gate u_stage1_gate (
     .clk         (clk),
@@ -63,8 +66,8 @@ module mfnr_reciprocal (
   );
 
   always_ff @(posedge stage1_clk) begin
-    seed_stage1 <= SEED[index];
-    remainder_stage1 <= REMAINDER[index];
+    seed_stage1 <= seed;
+    remainder_stage1 <= remainder;
     odd_stage1 <= denominator[0];
   end
 

@@ -30,7 +30,7 @@ module mfnr_sram_256x128 (
 
   // one access per cycle on a single-port bank
   always @(posedge clk) begin
-    assert (!(read_enable && write_enable));
+    assert (!rst_n || !(read_enable && write_enable));
   end
 
   always_ff @(posedge clk) begin

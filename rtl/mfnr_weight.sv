@@ -1,14 +1,16 @@
-module mfnr_weight (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        valid,
-  input  logic        sof,
-  input  logic [32:0] score,
-  input  logic [10:0] frame_ramp_start,
-  input  logic [7:0]  frame_ramp_slope,
-  output logic        valid_out,
-  output logic [23:0] weight
+module mfnr_weight #(
+  parameter int ALTERNATES = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     valid,
+  input  logic                     sof,
+  input  logic [11*ALTERNATES-1:0] score,
+  input  logic [10:0]              frame_ramp_start,
+  input  logic [7:0]               frame_ramp_slope,
+  output logic                     valid_out,
+  output logic [8*ALTERNATES-1:0]  weight
 );
 
   localparam int LATENCY = 3;
@@ -86,7 +88,7 @@ module mfnr_weight (
     slope_stage1 <= slope;
   end
 
-  for (genvar alternate = 0; alternate < 3; alternate++) begin : g_alternate
+  for (genvar alternate = 0; alternate < ALTERNATES; alternate++) begin : g_alternate
     // score above the ramp start, 0 at or below it
     logic [11:0] excess;
     logic [10:0] excess_stage1;
@@ -98,7 +100,8 @@ module mfnr_weight (
     end
 
     // 2063 - excess * slope in carry-save form
-    // The rows are inverted and 2071 is added, so the upper bits of the sum are 128 - t directly.
+    // Each inverted row counts as minus the row minus one, so with 2071 added the sum is
+    // 2063 - excess * slope, whose bits 11:4 are 128 - t while t is below 128.
     logic [WIDTH-1:0] rows [9];
     logic [WIDTH-1:0] level1 [6];
     logic [WIDTH-1:0] level2 [4];
@@ -132,7 +135,7 @@ module mfnr_weight (
       carry_stage2 <= level4[1];
     end
 
-    // a negative remainder means t >= 128
+    // weight, 0 once t reaches 128
     logic [WIDTH-1:0] remainder;
 
     assign remainder = sum_stage2 + carry_stage2;

@@ -43,7 +43,7 @@ module sucrose_mfnr #(
   localparam int LINE_LATENCY = 2;
   localparam int WINDOW_LATENCY = 1;
   localparam int MEAN_LATENCY = 2;
-  localparam int DISTANCE_LATENCY = 6;
+  localparam int DISTANCE_LATENCY = 8;
   localparam int DILATION_LATENCY = 4;
   localparam int WEIGHT_LATENCY = 3;
   localparam int ACCUMULATE_LATENCY = 3;
@@ -133,7 +133,9 @@ module sucrose_mfnr #(
   logic [48*ALTERNATES-1:0] beat_alt;
   logic [8*ALTERNATES-1:0]  beat_residual;
 
-  mfnr_ingress u_ingress (
+  mfnr_ingress #(
+    .ALTERNATES(ALTERNATES)
+  ) u_ingress (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -383,7 +385,9 @@ module sucrose_mfnr #(
     .inv_sigma  (inv_sigma)
   );
 
-  mfnr_distance u_distance (
+  mfnr_distance #(
+    .ALTERNATES(ALTERNATES)
+  ) u_distance (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -417,7 +421,9 @@ module sucrose_mfnr #(
   logic [8*ALTERNATES-1:0]   weight;
   logic [2:0]                weight_flags;
 
-  mfnr_distance_buffer u_distance_buffer (
+  mfnr_distance_buffer #(
+    .ALTERNATES(ALTERNATES)
+  ) u_distance_buffer (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
@@ -443,7 +449,9 @@ module sucrose_mfnr #(
     .data_out (score_tag)
   );
 
-  mfnr_weight u_weight (
+  mfnr_weight #(
+    .ALTERNATES(ALTERNATES)
+  ) u_weight (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -478,7 +486,9 @@ module sucrose_mfnr #(
   logic [83:0] normalize_numerator;
   logic [2:0]  normalize_flags;
 
-  mfnr_accumulate u_accumulate (
+  mfnr_accumulate #(
+    .ALTERNATES(ALTERNATES)
+  ) u_accumulate (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
