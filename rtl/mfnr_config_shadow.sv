@@ -37,15 +37,15 @@ module mfnr_config_shadow (
   logic copy_delayed;
   logic scalar_clk;
 
-  // The frame set keeps its contents through a reset of either domain alone,
-  // so that frames after an AXI or core reset still use the last copied set.
+  // the frame set keeps its contents through a reset of either domain alone,
+  // so that frames after an AXI or core reset still use the last copied set
   assign power_on_reset = ~rst_n & ~aresetn;
   assign copy = frame_start & update;
   assign load = copy | power_on_reset;
 
   // copy acknowledge
-  // A core reset alone does not cut the acknowledge short, so the register file
-  // always sees a copy that was made.
+  // a core reset alone does not cut the acknowledge short, so the register file
+  // always sees a copy that was made
   always_ff @(posedge clk) begin
     if (power_on_reset) begin
       copy_delayed <= 1'b0;

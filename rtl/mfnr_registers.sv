@@ -1,4 +1,6 @@
-module mfnr_registers (
+module mfnr_registers #(
+  parameter int ALTERNATES = 3
+) (
   input  logic         aclk,
   input  logic         aresetn,
 
@@ -36,7 +38,7 @@ module mfnr_registers (
   localparam int KNOTS = 33;
 
   localparam logic [31:0] ID_VALUE = 32'h4D46_4E52;
-  localparam logic [31:0] PARAMS_VALUE = 32'h0200_0003;
+  localparam logic [31:0] PARAMS_VALUE = {16'd512, 12'd0, 4'(ALTERNATES)};
   localparam logic [11:0] FRAME_ROWS_RESET = 12'd1500;
   localparam logic [10:0] RAMP_START_RESET = 11'd32;
   localparam logic [7:0]  RAMP_SLOPE_RESET = 8'd16;
@@ -83,9 +85,8 @@ module mfnr_registers (
   logic [15:0]      knot [KNOTS];
 
   // write handshake
-  // Ready is registered, one cycle after both valids are seen, because the AXI
-  // port budgets leave no time for a path from a valid input to a ready output.
-  // AXI holds valid, address and data until the handshake, so ready alone marks it.
+  // ready follows the valids by one cycle because the port budgets leave no time
+  // for a path from valid to ready, and a master must hold its request until then
   always_ff @(posedge aclk) begin
     if (!aresetn) begin
       write_ready <= 1'b0;
@@ -123,8 +124,8 @@ module mfnr_registers (
     end
   end
 
-  // Ready and valid are masked with aresetn so that no transfer completes on the
-  // edge that resets the interface.
+  // masked with aresetn so that no transfer completes on the edge that resets
+  // the interface
   assign s_axi_awready = write_ready & aresetn;
   assign s_axi_wready = write_ready & aresetn;
   assign s_axi_bvalid = write_response & aresetn;
@@ -150,8 +151,8 @@ module mfnr_registers (
   assign settings_write = frame_rows_write | ramp_start_write | ramp_slope_write | (|knot_write);
 
   // update request
-  // A set on the edge that samples update_taken wins, so a request made during
-  // the copy is kept for the next frame.
+  // a set on the edge that samples update_taken wins, so a request made during
+  // the copy is kept for the next frame
   always_ff @(posedge aclk) begin
     if (!aresetn) begin
       update <= 1'b0;

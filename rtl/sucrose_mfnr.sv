@@ -69,7 +69,9 @@ module sucrose_mfnr #(
   logic         event_stray_beat;
   logic         busy;
 
-  mfnr_registers u_registers (
+  mfnr_registers #(
+    .ALTERNATES(ALTERNATES)
+  ) u_registers (
     .aclk               (aclk),
     .aresetn            (aresetn),
     .s_axi_awvalid      (s_axi_awvalid),

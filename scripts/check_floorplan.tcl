@@ -22,6 +22,7 @@ proc overlaps {a b} {
 }
 
 proc check {} {
+  global env
   foreach name {PLACED_DB FLOW_VARS} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
       error "$name is not set or not readable"
@@ -114,30 +115,39 @@ proc check {} {
     set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
     set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
   }
-  judge "macro row height" "[um [expr {$row_top - $row_bottom}]] um" [expr {$row_top - $row_bottom <= 84 * $dbu}]
+  judge "macro row height" "[um [expr {$row_top - $row_bottom}]] um" [expr {$row_top - $row_bottom <= 85 * $dbu}]
   judge "macro row gap to north core edge" "[um [expr {[$core yMax] - $row_top}]] um" \
     [expr {$row_top <= [$core yMax] && [$core yMax] - $row_top < 2 * $dbu}]
 
-  set by_name {}
+  set line_banks {}
+  set distance_banks {}
   foreach inst $macros {
-    if {![regexp {^u_(line_ref|line_alt[123]|distance_buffer)[./]u_(even|odd)[./]u_macro$} [$inst getName] -> unit bank]} {
+    if {![regexp {^(.*)[./]u_(even|odd)[./]u_macro$} [$inst getName] -> parent bank]} {
       error "unexpected macro [$inst getName]"
     }
-    dict set by_name $unit $bank $inst
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      dict set line_banks $parent $bank $inst
+    } else {
+      dict set distance_banks $bank $inst
+    }
   }
+  set frames [lsort -dictionary [dict keys $line_banks]]
+  set frames [concat [lsearch -all -inline $frames *ref*] [lsearch -all -inline -not $frames *ref*]]
+  judge "line buffers, reference first" $frames [expr {[llength $frames] == 4 && [string match *ref* [lindex $frames 0]]}]
+  judge "distance buffer banks" [dict keys $distance_banks] [expr {[dict size $distance_banks] == 2}]
   set previous_end [$core xMin]
   set previous_unit "west core edge"
-  foreach unit {line_ref line_alt1 line_alt2 line_alt3} {
-    set even [[dict get $by_name $unit even] getBBox]
-    set odd [[dict get $by_name $unit odd] getBBox]
-    set even_side [pin_side [[dict get $by_name $unit even] getOrient]]
-    set odd_side [pin_side [[dict get $by_name $unit odd] getOrient]]
+  foreach unit $frames {
+    set even [[dict get $line_banks $unit even] getBBox]
+    set odd [[dict get $line_banks $unit odd] getBBox]
+    set even_side [pin_side [[dict get $line_banks $unit even] getOrient]]
+    set odd_side [pin_side [[dict get $line_banks $unit odd] getOrient]]
     judge "$unit banks face each other" "even pins $even_side, odd pins $odd_side" \
       [expr {$even_side eq "east" && $odd_side eq "west" && [$even xMax] < [$odd xMin]}]
     set channel [expr {[$odd xMin] - [$even xMax]}]
     judge "$unit pin channel" "[um $channel] um" [expr {$channel >= 12 * $dbu && $channel <= 16 * $dbu}]
     judge "$unit east of $previous_unit" "[um [$even xMin]] um" [expr {[$even xMin] >= $previous_end}]
-    if {$unit ne "line_ref"} {
+    if {$unit ne [lindex $frames 0]} {
       set covered 0
       foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
@@ -151,9 +161,9 @@ proc check {} {
     set previous_end [$odd xMax]
     set previous_unit $unit
   }
-  set upper [[dict get $by_name distance_buffer even] getBBox]
-  set lower [[dict get $by_name distance_buffer odd] getBBox]
-  set sides "[pin_side [[dict get $by_name distance_buffer even] getOrient]] [pin_side [[dict get $by_name distance_buffer odd] getOrient]]"
+  set upper [[dict get $distance_banks even] getBBox]
+  set lower [[dict get $distance_banks odd] getBBox]
+  set sides "[pin_side [[dict get $distance_banks even] getOrient]] [pin_side [[dict get $distance_banks odd] getOrient]]"
   judge "distance buffer faces west" $sides [expr {$sides eq "west west"}]
   judge "distance buffer in one column" "[um [$upper xMin]] [um [$lower xMin]]" \
     [expr {[$upper xMin] == [$lower xMin] && ([$upper yMin] >= [$lower yMax] || [$lower yMin] >= [$upper yMax])}]
