@@ -33,7 +33,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bubbles", "+test=borders", "+test=back_to_back", "+test=update",
+                 "+test=resets", "+test=errors", "+test=extremes", "+test=knots", "+test=axi"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mfnr_model.py",

@@ -224,13 +224,33 @@ def bubbles_case():
     return case
 
 
+def stress_stripe_ends(rng, beats, rows):
+    """Quiet alternates near both stripe ends, with row-dependent offsets in the first and last column.
+
+    The distance at a stripe end then dominates its dilation window, so a wrong replication at a
+    border or corner changes the merged quads.
+    """
+    for row in range(rows):
+        for column in (0, STRIPE_QUADS - 1):
+            beat = beats[row * STRIPE_QUADS + column]
+            reference = [rng.randrange(600, 3400) for _ in range(4)]
+            offsets = [(150, -90, 60), (-60, 120, -150), (90, 40, -120)][row % 3]
+            alternates = [[clip(pixel + offset + rng.uniform(-8, 8)) for pixel in reference] for offset in offsets]
+            beats[row * STRIPE_QUADS + column] = Beat(reference, alternates, beat.residuals)
+        for column in list(range(1, 8)) + list(range(STRIPE_QUADS - 8, STRIPE_QUADS - 1)):
+            beat = beats[row * STRIPE_QUADS + column]
+            alternates = [[clip(pixel + rng.uniform(-10, 10)) for pixel in beat.reference] for _ in range(3)]
+            beats[row * STRIPE_QUADS + column] = Beat(beat.reference, alternates, beat.residuals)
+    return beats
+
+
 def borders_case():
     rng = random.Random(303)
     case = Case("borders")
     knots = random_knots(rng, 12000, 40000)
     for rows in (1, 2, 3, 1):
         settings = Settings(frame_rows=rows, ramp_start=0, ramp_slope=2, knots=knots)
-        case.add(settings, texture_scene(rng, rows))
+        case.add(settings, stress_stripe_ends(rng, texture_scene(rng, rows), rows))
     return case
 
 

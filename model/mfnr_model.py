@@ -1,9 +1,4 @@
-"""Bit-exact reference model of the Sucrose-MFNR merge datapath.
-
-merge_frame() takes the frame set and the accepted beats of one frame and
-returns the merged quads in output order, with every intermediate array kept
-for debugging.
-"""
+"""Bit-exact reference model of the Sucrose-MFNR merge datapath, one frame at a time."""
 
 STRIPE_QUADS = 512
 FLUSH_BEATS = 2 * STRIPE_QUADS + 2

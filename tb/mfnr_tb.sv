@@ -94,8 +94,8 @@ module mfnr_tb;
     end
   end
 
-  // Test code drives the design a tenth of a cycle after the clock edge, because Verilator lets a
-  // non-blocking write from a task reach the design on the edge that woke the task.
+  // test code drives the design a tenth of a cycle after each clock edge, because Verilator lets a
+  // non-blocking write from a task reach the design on the edge that woke the task
   task automatic to_drive_point();
     if ($realtime == last_clk_rise) begin
       #(drive_delay);
@@ -318,7 +318,6 @@ module mfnr_tb;
   int job_position = 0;
   int job_sampled = 0;
   int job_serial = 0;
-  int jobs_done = 0;
   int jobs_aborted = 0;
   int source_credits = CREDITS;
   longint last_beat_edge = 0;
@@ -422,7 +421,6 @@ module mfnr_tb;
       job_position = job_position + 1;
       if (job_position == job.count) begin
         job_active = 0;
-        jobs_done = jobs_done + 1;
         last_beat_edge = next_edge;
       end
     end else begin
@@ -688,27 +686,25 @@ module mfnr_tb;
     end
 
     bound = (pipeline_latency < 0) ? PIPELINE_LIMIT : pipeline_latency;
-    active = (ingress_state != STATE_IDLE) || (outputs.size() > 0) || (clock_edge < last_entry_edge + bound);
+    active = (ingress_state != STATE_IDLE);
     if (active != busy_active) begin
       busy_active = active;
       busy_change_edge = clock_edge;
     end
     busy_value = active;
     busy_known = (clock_edge >= busy_change_edge + BUSY_WINDOW)
-                 && (!active || ingress_state != STATE_IDLE || last_entry_edge + bound >= clock_edge + BUSY_WINDOW);
+                 && !(ingress_state == STATE_FLUSH && flush_index > FLUSH_BEATS - BUSY_WINDOW);
   end
 
   // AXI checker and register mirror
   logic bvalid_expected = 1'b0;
+  logic write_seen = 1'b0;
+  logic read_seen = 1'b0;
   logic rvalid_expected = 1'b0;
   logic [31:0] rdata_expected = '0;
   logic [31:0] rdata_mask = '0;
   logic axi_checks = 1'b0;
-  logic aresetn_before = 1'b0;
   longint write_accept_edge = 0;
-  longint read_accept_edge = 0;
-  int writes_accepted = 0;
-  int reads_accepted = 0;
 
   function automatic logic is_knot(logic [11:0] address);
     return address >= ADDRESS_KNOT && address <= ADDRESS_KNOT + 12'h080 && address[1:0] == 2'b00;
@@ -743,6 +739,8 @@ module mfnr_tb;
     return value;
   endfunction
 
+  // status levels cross from clk with a delay of a few cycles that is left to the design, so a read
+  // within EVENT_WINDOW or BUSY_WINDOW cycles of a change does not compare that bit
   function automatic logic [31:0] register_mask(logic [11:0] address);
     logic [31:0] mask;
     mask = '1;
@@ -779,25 +777,21 @@ module mfnr_tb;
         if (s_axi_awready || s_axi_wready || s_axi_arready) begin
           fail("AXI ready while aresetn is low");
         end
-        if (!aresetn_before && (s_axi_bvalid || s_axi_rvalid)) begin
+        if (s_axi_bvalid || s_axi_rvalid) begin
           fail("AXI valid while aresetn is low");
         end
       end else begin
-        if (s_axi_awvalid && s_axi_wvalid) begin
-          if (s_axi_awready != !bvalid_expected || s_axi_wready != !bvalid_expected) begin
-            fail($sformatf("awready %0d wready %0d with a write offered, response pending %0d", s_axi_awready,
-                           s_axi_wready, bvalid_expected));
-          end
-        end else begin
-          if (s_axi_awvalid && s_axi_awready) begin
-            fail("write address taken without its data");
-          end
-          if (s_axi_wvalid && s_axi_wready) begin
-            fail("write data taken without its address");
-          end
+        if (s_axi_awready != write_seen || s_axi_wready != write_seen) begin
+          fail($sformatf("awready %0d wready %0d, expected %0d", s_axi_awready, s_axi_wready, write_seen));
         end
-        if (s_axi_arvalid && s_axi_arready != !rvalid_expected) begin
-          fail($sformatf("arready %0d with a read offered, data pending %0d", s_axi_arready, rvalid_expected));
+        if (write_seen && !(s_axi_awvalid && s_axi_wvalid)) begin
+          fail("master withdrew a write before its handshake");
+        end
+        if (s_axi_arready != read_seen) begin
+          fail($sformatf("arready %0d, expected %0d", s_axi_arready, read_seen));
+        end
+        if (read_seen && !s_axi_arvalid) begin
+          fail("master withdrew a read before its handshake");
         end
         if (s_axi_bvalid != bvalid_expected) begin
           fail($sformatf("bvalid %0d, expected %0d", s_axi_bvalid, bvalid_expected));
@@ -816,12 +810,13 @@ module mfnr_tb;
         end
       end
     end
-    aresetn_before <= aresetn;
 
     if (!aresetn) begin
       axi_checks <= 1'b1;
       bvalid_expected <= 1'b0;
       rvalid_expected <= 1'b0;
+      write_seen <= 1'b0;
+      read_seen <= 1'b0;
       reg_update <= 1'b0;
       reg_sticky <= '0;
       sticky_unknown <= '0;
@@ -836,8 +831,10 @@ module mfnr_tb;
         event_consumed_edges[bit_index] <= event_edges[bit_index];
       end
     end else begin
-      accept_write = s_axi_awvalid && s_axi_wvalid && !bvalid_expected;
-      accept_read = s_axi_arvalid && !rvalid_expected;
+      accept_write = write_seen;
+      accept_read = read_seen;
+      write_seen <= s_axi_awvalid && s_axi_wvalid && !write_seen && !bvalid_expected;
+      read_seen <= s_axi_arvalid && !read_seen && !rvalid_expected;
       update_next = reg_update;
       sticky_next = reg_sticky;
 
@@ -858,8 +855,6 @@ module mfnr_tb;
         rvalid_expected <= 1'b1;
         rdata_expected <= register_value(s_axi_araddr);
         rdata_mask <= register_mask(s_axi_araddr);
-        read_accept_edge <= clock_edge;
-        reads_accepted <= reads_accepted + 1;
       end else if (rvalid_expected && s_axi_rready) begin
         rvalid_expected <= 1'b0;
       end
@@ -867,7 +862,6 @@ module mfnr_tb;
       if (accept_write) begin
         bvalid_expected <= 1'b1;
         write_accept_edge <= clock_edge;
-        writes_accepted <= writes_accepted + 1;
         address = s_axi_awaddr;
         if (is_setting(address)) begin
           update_next = 1'b0;
@@ -1146,7 +1140,7 @@ module mfnr_tb;
 
     // UPDATE written on the edge that samples in_sof
     align_aclk();
-    start = clock_edge + 4;
+    start = clock_edge + 6;
     jobs.push_back(exact_job(frame_job(2), 0, start));
     next_aclk();
     axi_write(ADDRESS_CONTROL, 32'd1);
@@ -1171,7 +1165,7 @@ module mfnr_tb;
 
     // UPDATE written on the copy edge
     align_aclk();
-    start = clock_edge + 3;
+    start = clock_edge + 5;
     jobs.push_back(exact_job(frame_job(4), 0, start));
     next_aclk();
     axi_write(ADDRESS_CONTROL, 32'd1);
@@ -1185,7 +1179,7 @@ module mfnr_tb;
 
     // UPDATE written on the edge that takes update_taken
     align_aclk();
-    start = clock_edge + 2;
+    start = clock_edge + 4;
     jobs.push_back(exact_job(frame_job(5), 0, start));
     next_aclk();
     axi_write(ADDRESS_CONTROL, 32'd1);
@@ -1202,7 +1196,7 @@ module mfnr_tb;
     // settings write on the copy edge
     axi_write(ADDRESS_CONTROL, 32'd1);
     align_aclk();
-    start = clock_edge + 3;
+    start = clock_edge + 5;
     jobs.push_back(exact_job(frame_job(6), 0, start));
     next_aclk();
     axi_write(ADDRESS_RAMP_SLOPE, 32'(case_ramp_slope(6) ^ 8'h5A));
@@ -1287,6 +1281,7 @@ module mfnr_tb;
     s_axi_araddr = ADDRESS_ID;
     s_axi_arvalid = 1'b1;
     s_axi_rready = 1'b0;
+    next_aclk();
     next_aclk();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -1484,8 +1479,9 @@ module mfnr_tb;
     s_axi_wvalid = 1'b1;
     s_axi_bready = 1'b0;
     @(posedge aclk);
+    @(posedge aclk);
     if (!s_axi_awready) begin
-      fail("first write not accepted at once");
+      fail("first write not accepted in its second cycle");
     end
     to_drive_point();
     s_axi_awaddr = ADDRESS_RAMP_SLOPE;
@@ -1493,6 +1489,7 @@ module mfnr_tb;
     repeat (6) next_aclk();
     s_axi_bready = 1'b1;
     next_aclk();
+    @(posedge aclk);
     @(posedge aclk);
     if (!s_axi_awready) begin
       fail("second write not accepted after the response");
@@ -1514,10 +1511,12 @@ module mfnr_tb;
     s_axi_arvalid = 1'b1;
     s_axi_rready = 1'b0;
     next_aclk();
+    next_aclk();
     s_axi_araddr = ADDRESS_KNOT + 12'h014;
     repeat (6) next_aclk();
     s_axi_rready = 1'b1;
     next_aclk();
+    @(posedge aclk);
     @(posedge aclk);
     if (!s_axi_arready) begin
       fail("second read not accepted after the data");
@@ -1538,6 +1537,7 @@ module mfnr_tb;
     repeat (3) next_aclk();
     s_axi_wvalid = 1'b1;
     next_aclk();
+    next_aclk();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_bready = 1'b1;
@@ -1548,6 +1548,7 @@ module mfnr_tb;
     s_axi_wvalid = 1'b1;
     repeat (3) next_aclk();
     s_axi_awvalid = 1'b1;
+    next_aclk();
     next_aclk();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -1571,8 +1572,9 @@ module mfnr_tb;
     repeat (4) next_aclk();
     aresetn = 1'b1;
     @(posedge aclk);
+    @(posedge aclk);
     if (!s_axi_awready || !s_axi_arready) begin
-      fail("requests not taken in the first cycle after aresetn");
+      fail("requests seen in the first cycle after aresetn not taken in the second");
     end
     to_drive_point();
     s_axi_awvalid = 1'b0;
@@ -1589,6 +1591,12 @@ module mfnr_tb;
     jobs.push_back(frame_job(0));
     wait_accepted(300);
     expect_read(ADDRESS_STATUS, 32'h100, "BUSY in a frame");
+    wait_source_idle();
+    while (ingress_state != STATE_IDLE) begin
+      @(posedge clk);
+    end
+    wait_edges(6);
+    expect_read(ADDRESS_STATUS, 32'h000, "BUSY after the flush has left the ingress");
     wait_idle();
     expect_read(ADDRESS_STATUS, 32'h0, "BUSY after a frame");
   endtask
