@@ -5,7 +5,8 @@ Sucrose-MFNR design review
 The table lists the faults found in the plan of Sucrose-MFNR before design
 work, each with the case that fails, its severity, the fix that the
 specification now carries and the testbench run or run record that covers it.
-None of these runs exists yet, and each is marked as planned.
+Testbench runs marked as passing passed in ``signoff run --only bench`` at
+commit 92f1118. Layout runs that are still to come are marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ None of these runs exists yet, and each is marked as planned.
        reaches them, and the border multiplexers use the flags of the beat in
        hand.
      - ``back_to_back`` with different tables and ramps, compared quad by
-       quad with the model (planned)
+       quad with the model (passes)
    * - DR-2
      - A rewrite of the 33 knots and ``UPDATE`` takes 34 writes, at least
        136 ``clk`` cycles. An ``in_sof`` in the middle of it would give a
@@ -39,7 +40,7 @@ None of these runs exists yet, and each is marked as planned.
      - The copy at ``in_sof`` is made only while ``UPDATE`` is set, and it
        clears ``UPDATE``. Any settings write and ``aresetn`` clear
        ``UPDATE``.
-     - ``update`` and ``resets`` (planned)
+     - ``update`` and ``resets`` (passes)
    * - DR-3
      - ``rst_n`` alone at row 100 of a stripe of 1,500 rows drops about
        1,056 beats in flight and the rest of the stripe. Their credits do not
@@ -51,7 +52,7 @@ None of these runs exists yet, and each is marked as planned.
        is taken as an ordinary beat and sets ``SOF_IN_FRAME``. The interface
        lists the credit loss of each case that drops beats, and the
        integration notes require the credit loop to be reset with ``rst_n``.
-     - Beat counts in all runs, ``errors`` and ``resets`` (planned)
+     - Beat counts in all runs, ``errors`` and ``resets`` (passes)
    * - DR-4
      - An error toggle on ``clk`` and its copy on ``aclk`` both hold 1.
        ``rst_n`` alone clears the toggle and raises a sticky error without a
@@ -61,7 +62,7 @@ None of these runs exists yet, and each is marked as planned.
      - No toggle crosses. Events are held for two ``clk`` cycles and sampled
        by one ``aclk`` edge, and the sticky bits are kept on ``aclk``.
      - ``resets``, each reset alone after an error and a ``STATUS`` read in
-       the first cycle after it (planned)
+       the first cycle after it (passes)
    * - DR-5
      - A valid flop inside a gated group keeps its value once the gate
        closes. As a result ``out_valid`` stays 1 after ``out_eof`` and the
@@ -72,7 +73,7 @@ None of these runs exists yet, and each is marked as planned.
        clock, and only data groups are gated, by the valid bit that enters
        them. The datapath stops only after the pipeline has drained.
      - ``workload``, ``bubbles`` and ``back_to_back`` with ``out_valid`` at 0
-       in the gap after ``out_eof``, also on the netlist (planned)
+       in the gap after ``out_eof`` (passes on the RTL, netlist runs planned)
    * - DR-6
      - With a reference at 4,095 and an alternate at 0 the sum difference is
        36,855. With sigma below 4 DN the distance needs more than 10 bits,
@@ -83,15 +84,15 @@ None of these runs exists yet, and each is marked as planned.
      - The distance is u6.4 in sigma units, truncated and saturated at
        1,023. The interpolated inverse sigma is rounded toward minus infinity
        to 16 bits. Both are defined bit for bit in the model.
-     - ``extremes`` (planned)
+     - ``extremes`` (passes)
    * - DR-7
      - With the 9-pixel sum as the index, the largest sum (36,855) reaches
        segment 17, and knots 19 to 32 are not read.
      - medium
      - The index is ``x = (7 * sum) >> 2``, which maps the largest sum to
        segment 31 and uses all 33 knots.
-     - ``extremes``, a brightness sweep that reads all knots, with coverage
-       (planned)
+     - ``knots``, a brightness sweep that reaches all 32 segments, and
+       ``extremes`` (passes)
    * - DR-8
      - The ``clk`` tree reaches about 13,000 flops and the macros with about
        280 ps of insertion delay at SS, the ``aclk`` tree about 800 flops
@@ -118,7 +119,7 @@ None of these runs exists yet, and each is marked as planned.
      - The integration notes require the stripe position and the credit
        count of the aligner and the frame state of the raw writer to be reset
        with ``rst_n``. The first beat after the reset then carries ``in_sof``.
-     - ``resets``, with a source that obeys the credits (planned)
+     - ``resets``, with a source that obeys the credits (passes)
    * - R2-2
      - A half-written inverse-sigma table is copied into a frame, after
        ``rst_n`` alone if the first ``in_sof`` copied in any case, or when
@@ -128,7 +129,7 @@ None of these runs exists yet, and each is marked as planned.
        clears ``UPDATE``. The frame set is kept through ``rst_n`` alone and
        takes the reset values only at the power-on reset of both domains.
        Software sets ``UPDATE`` after its last settings write.
-     - ``update`` and ``resets`` (planned)
+     - ``update`` and ``resets`` (passes)
    * - R2-3
      - The skew between the ``clk`` and ``aclk`` ports has no budget, and
        the paths between the clocks are not bounded at the boundary.
@@ -147,4 +148,4 @@ None of these runs exists yet, and each is marked as planned.
        flush is dropped and sets ``SOF_IN_FLUSH``. Each dropped beat loses its
        credit. Recovery needs a reset of the block, the aligner and the raw
        writer together, as the integration notes state.
-     - ``errors`` (planned)
+     - ``errors`` (passes)
