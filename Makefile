@@ -1,5 +1,8 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VARIANT ?= main
+FLOW_VARIANT ?= base
 NUM_CORES ?= 8
 WORK_HOME := $(CURDIR)/build/flow
 PLATFORM_NAME := asap7
@@ -12,17 +15,21 @@ STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# SLVT is kept out of synthesis and left to timing repair, so that it goes only where a path needs it.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETTINGS := $(FLOW_HOME) $(FLOW_VARIANT) $(NUM_CORES) $(DONT_USE)
+SETTINGS := $(FLOW_HOME) $(NUM_CORES) $(DONT_USE) $(SYNTH_DONT_USE) $(shell yosys -V; openroad -version)
 
 # stage inputs
 INPUTS_synth := $(RTL) constraints/sucrose_mfnr_func.sdc flow/config.mk
-INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
-INPUTS_place := flow/scripts/pins.tcl
-INPUTS_cts := flow/scripts/post_cts.tcl
+INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl \
+  flow/scripts/pdn.tcl
+INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/scan_enable.tcl
+INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 INPUTS_route :=
 INPUTS_final :=
 
@@ -59,35 +66,36 @@ $(STAMPS)/%.key: $$(STAMPS)/$$(PREVIOUS_$$*).key FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # flow stages
+# A stage runs only when its key differs from the key of its last build, so a key whose content comes back
+# to an earlier state with a new date rebuilds nothing.
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
-	$(ORFS) clean_synth
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cmp -s $< $@ || { $(ORFS) clean_synth && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth DONT_USE_CELLS='$(SYNTH_DONT_USE)'; }
 	cp $< $@
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key $(STAMPS)/synth.done
-	$(ORFS) do-floorplan
+	cmp -s $< $@ || $(ORFS) do-floorplan
 	cp $< $@
 
 $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
-	$(ORFS) do-place
+	cmp -s $< $@ || $(ORFS) do-place
 	cp $< $@
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
-	$(ORFS) do-cts
+	cmp -s $< $@ || $(ORFS) do-cts
 	cp $< $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
-	$(ORFS) do-route
+	cmp -s $< $@ || $(ORFS) do-route
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
-	$(ORFS) do-finish do-gds
+	cmp -s $< $@ || $(ORFS) do-finish do-gds
 	cp $< $@
 
 # checks
 check-floorplan: place
 	$(ORFS) vars
-	FLOW_VARS=$(OBJECTS)/vars.tcl PLACED_DB=$(RESULTS)/3_place.odb SYNTH_STAT=$(WORK_HOME)/reports/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)/synth_stat.txt \
+	FLOW_VARS=$(OBJECTS)/vars.tcl PLACED_DB=$(RESULTS)/3_place.odb \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 early: place

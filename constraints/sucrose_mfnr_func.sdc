@@ -62,8 +62,3 @@ set_output_delay {*}$axi_clock -min 0 [get_ports s_axi_* -filter "direction == o
 # within one core clock cycle after an aclk edge.
 set_input_delay {*}$axi_clock -max 400 [get_ports aresetn]
 set_input_delay {*}$axi_clock -min 0 [get_ports aresetn]
-
-# scan ports
-# The tester drives the chains only in shift mode. In functional mode scan_in is held and scan_out is not observed.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

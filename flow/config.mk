@@ -15,12 +15,16 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import j
 export SDC_FILE = $(PROJECT_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER = WC
+# RVT is named first, so flops, clock buffers and hold buffers are RVT, which keeps the RVT share up.
 export ASAP7_USE_VT = RVT LVT SLVT
+# The stock adder map (FAx1, HAxp5) is slow at this size, so adders are left to ABC.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
+# The reciprocal seed table (4,352 bits) is a constant table that maps to logic, not a memory.
+export SYNTH_MEMORY_MAX_BITS = 8192
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -36,15 +40,17 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(PROJECT_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(PROJECT_SCRIPTS)/pdn.tcl
+# Plain flops are swapped for scan flops once the netlist is in the database, ahead of the grid and placement.
+export POST_FLOORPLAN_TCL = $(PROJECT_SCRIPTS)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# The chains are stitched by location after the first global placement, so that the final placement sees them.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/pins.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
+export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/scan_enable.tcl
 
-# clock tree
-# Port budgets follow the built tree, so the constraints are read again in the hook before timing repair.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# clock tree, routing and finishing
+include $(PROJECT_DIR)/flow/backend.mk

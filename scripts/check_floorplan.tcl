@@ -38,10 +38,7 @@ proc check {} {
   set row_site [[lindex [$block getRows] 0] getSite]
   set site_width [$row_site getWidth]
   set row_height [$row_site getHeight]
-  set grid [expr {round([$tech getManufacturingGrid] * $dbu / 1000.0)}]
-  if {$grid < 1} {
-    set grid 1
-  }
+  set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 
   # outline
   set core_width [expr {[$core xMax] - [$core xMin]}]

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/sucrose_mfnr/base/1_synth.v"
-odb = "build/flow/results/asap7/sucrose_mfnr/base/6_final.odb"
-gds = "build/flow/results/asap7/sucrose_mfnr/base/6_final.gds"
+synth = "build/flow/results/asap7/sucrose_mfnr/scan/1_2_yosys.v"
+odb = "build/flow/results/asap7/sucrose_mfnr/scan/6_final.odb"
+gds = "build/flow/results/asap7/sucrose_mfnr/scan/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +14,32 @@ sdc = ["constraints/sucrose_mfnr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sucrose_mfnr_shift.sdc"]
+
+# resets, from the SoC reset synchronizers beside the block
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "aresetn"
+input_ns = [0.0, 0.4]
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -3,44 +3,60 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 
-proc find_macro {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp "^${pattern}\$" [$inst getName]]} {
-      lappend found $inst
-    }
+# banks by frame
+# Each line buffer holds an even and an odd bank. The reference frame goes first, then the alternates in order.
+set line_banks {}
+set distance_banks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)[./]u_(even|odd)[./]u_macro$} [$inst getName] -> parent bank]} continue
+  if {$master eq "fakeram_256x128"} {
+    dict set line_banks $parent $bank $inst
+  } elseif {$master eq "fakeram_256x64"} {
+    dict set distance_banks $bank $inst
   }
-  if {[llength $found] != 1} {
-    error "macros: [llength $found] instances match $pattern"
-  }
-  return [lindex $found 0]
+}
+set frames [lsort -dictionary [dict keys $line_banks]]
+set reference [lsearch -all -inline $frames *ref*]
+set frames [concat $reference [lsearch -all -inline -not $frames *ref*]]
+if {[llength $frames] != 4 || [llength $reference] != 1 || [dict size $distance_banks] != 2} {
+  error "macros: expected four line buffers and one distance buffer, found $frames and [dict keys $distance_banks]"
 }
 
 proc snap_up {value grid origin} {
   return [expr {$origin + (($value - $origin + $grid - 1) / $grid) * $grid}]
 }
 
-proc place {inst x y orientation} {
+# The macro pins lie on a 48 nm pitch like the M4 tracks. A macro is moved along the row grid, by step, until its
+# pins fall on the tracks.
+proc place_bank {inst x y orientation step} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -orientation $orientation -exact
+  set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$tracks getGridPatternY 0] track_origin track_count track_step
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} break
+  }
+  for {set tries 0} {$tries < 16} {incr tries} {
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -orientation $orientation -exact
+    set pin [$iterm getBBox]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_step == 0} break
+    incr y $step
+  }
+  if {$tries == 16} {
+    error "macros: no track-aligned place for [$inst getName]"
+  }
   $inst setPlacementStatus FIRM
-  puts [format "macros: %-40s %-6s at %.3f %.3f" [$inst getName] $orientation \
+  puts [format "macros: %-40s %-4s at %.3f %.3f" [$inst getName] $orientation \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return $y
 }
 
-# macro row height
-# The macro pins sit 12 nm above a multiple of the M4 pitch, as the M4 tracks do, so an origin on a multiple
-# of the pitch puts every pin on a track.
-set line_height [[[find_macro {u_line_ref[./]u_even[./]u_macro}] getMaster] getHeight]
-set line_width [[[find_macro {u_line_ref[./]u_even[./]u_macro}] getMaster] getWidth]
-set row_y [expr {[$core yMax] - $line_height}]
-set row_y [expr {[$core yMin] + (($row_y - [$core yMin]) / $row_height) * $row_height}]
-while {$row_y % $m4_pitch != 0} {
-  incr row_y -$row_height
-}
+# macro row
+set line_height [[[dict get $line_banks [lindex $frames 0] even] getMaster] getHeight]
+set line_width [[[dict get $line_banks [lindex $frames 0] even] getMaster] getWidth]
+set row_y [expr {[$core yMin] + (([$core yMax] - $line_height - [$core yMin]) / $row_height) * $row_height}]
 
 # line buffer pairs
 # Each even bank is mirrored so that both banks of a frame face one pin channel. Pairs stand back to back.
@@ -48,27 +64,28 @@ set channel [expr {14 * $dbu}]
 set gap [expr {round(0.5 * $dbu)}]
 set x [$core xMin]
 set gaps {}
-foreach frame {ref alt1 alt2 alt3} {
-  set even [find_macro "u_line_${frame}\[./\]u_even\[./\]u_macro"]
-  set odd [find_macro "u_line_${frame}\[./\]u_odd\[./\]u_macro"]
-  place $even $x $row_y MY
+foreach frame $frames {
+  set row_y [place_bank [dict get $line_banks $frame even] $x $row_y MY -$row_height]
   set odd_x [snap_up [expr {$x + $line_width + $channel}] $site_width [$core xMin]]
-  place $odd $odd_x $row_y R0
+  place_bank [dict get $line_banks $frame odd] $odd_x $row_y R0 $row_height
   set pair_end [expr {$odd_x + $line_width}]
   set x [snap_up [expr {$pair_end + $gap}] $site_width [$core xMin]]
   lappend gaps [list $pair_end $x]
 }
 
 # distance buffer column
-# Both banks face west, across a pin channel behind the last line buffer.
+# Both banks face west, across a pin channel behind the last line buffer. The upper bank is flipped so that its pins
+# meet the tracks within the height of the row.
 set distance_x [snap_up [expr {$pair_end + $channel}] $site_width [$core xMin]]
-set distance_height [[[find_macro {u_distance_buffer[./]u_odd[./]u_macro}] getMaster] getHeight]
-place [find_macro {u_distance_buffer[./]u_odd[./]u_macro}] $distance_x $row_y R0
-place [find_macro {u_distance_buffer[./]u_even[./]u_macro}] $distance_x [expr {$row_y + $distance_height}] R0
+set lower [dict get $distance_banks odd]
+set upper [dict get $distance_banks even]
+place_bank $lower $distance_x $row_y R0 $row_height
+set upper_y [snap_up [expr {$row_y + [[$lower getMaster] getHeight]}] $row_height [$core yMin]]
+place_bank $upper $distance_x $upper_y MX $row_height
 
 # blockages between pairs
 foreach span [lrange $gaps 0 end-1] {
   lassign $span left right
-  set blockage [odb::dbBlockage_create $block $left $row_y $right [expr {$row_y + $line_height}]]
+  odb::dbBlockage_create $block $left $row_y $right [expr {$row_y + $line_height}]
   puts [format "macros: blockage %.3f to %.3f um" [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
 }

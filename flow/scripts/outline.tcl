@@ -37,10 +37,12 @@ if {$width % $site_width != 0} {
 }
 
 # die outline
-set margin $step
-set ::env(CORE_AREA) [list [expr {double($margin) / $dbu}] [expr {double($margin) / $dbu}] \
-  [expr {double($margin + $width) / $dbu}] [expr {double($margin + $height) / $dbu}]]
-set ::env(DIE_AREA) [list 0 0 [expr {double(2 * $margin + $width) / $dbu}] [expr {double(2 * $margin + $height) / $dbu}]]
+# The side margins are twice the top and bottom ones, so that the die keeps the 2:1 shape of the core.
+set margin_x [expr {2 * $step}]
+set margin_y $step
+set ::env(CORE_AREA) [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
+  [expr {double($margin_x + $width) / $dbu}] [expr {double($margin_y + $height) / $dbu}]]
+set ::env(DIE_AREA) [list 0 0 [expr {double(2 * $margin_x + $width) / $dbu}] [expr {double(2 * $margin_y + $height) / $dbu}]]
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \

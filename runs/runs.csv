@@ -1,0 +1,5 @@
+run,variant,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
+r01,main,synth,,,,,,25214,a54dfad,96549 cells with ten macros; 15940 flip-flops and 14025 inverters
+r02,alt2/alt3,synth,,,,,,19938/25272,ff5d375,ALTERNATES 2 gives 75568 cells and 8 macros; 3 gives 94660 cells and 10 macros
+r03,base,place,-0.032,-0.097,,,,25424,906a400,no scan; floorplan 54% utilization
+r04,scan,place,0.000,0.000,,,,26700,92f1118,scan swapped and stitched; 57% utilization; worst slack +0.013 ns
