@@ -105,3 +105,52 @@ clean:
 	rm -rf $(WORK_HOME)
 
 FORCE:
+
+# project checks
+.PHONY: ci bench four-state scan-shift vt-mix clock-report signoff views
+ci:
+	scripts/ci.sh
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+four-state:
+	scripts/four_state.sh
+
+scan-shift: final
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+
+vt-mix: final
+	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/vt_mix.tcl
+
+clock-report: final
+	$(ORFS) vars
+	DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/sucrose_mfnr_{corner}.spef FLOW_VARS=$(OBJECTS)/vars.tcl \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/clock_report.tcl
+
+signoff: final views
+	mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(NUM_CORES) | tee build/signoff/$(DESIGN).log || true
+	$(MAKE) four-state scan-shift vt-mix clock-report
+	grep -q '^SIGNOFF PASS' build/signoff/$(DESIGN).log
+
+# hand-off views, one session a corner
+VIEWS := build/views
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+view_libs = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+views: final
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/$(DESIGN)_func.sdc > $(VIEWS)/$(DESIGN)_view.sdc
+	for corner in SS TT FF; do \
+	  libs='$(call view_libs,SS)'; \
+	  [ $$corner = TT ] && libs='$(call view_libs,TT)'; \
+	  [ $$corner = FF ] && libs='$(call view_libs,FF)'; \
+	  DATABASE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	    VIEW_SDC=$(VIEWS)/$(DESIGN)_view.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/views.tcl; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
