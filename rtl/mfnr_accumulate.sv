@@ -38,7 +38,7 @@ module mfnr_accumulate #(
   localparam int PARTIALS = reduced(ROWS, FIRST_LEVELS);
   localparam int SECOND_LEVELS = levels_to_two(PARTIALS);
 
-  typedef logic [WIDTH-1:0] tree_t [ROWS];
+  typedef logic [ROWS-1:0][WIDTH-1:0] tree_t;
 
   function automatic logic [2*WIDTH-1:0] carry_save(logic [WIDTH-1:0] first, logic [WIDTH-1:0] second, logic [WIDTH-1:0] third);
     return {WIDTH'(((first & second) | (first & third) | (second & third)) << 1), first ^ second ^ third};
@@ -46,7 +46,7 @@ module mfnr_accumulate #(
 
   // one level over the first height rows, the rows left over move down behind the adders
   function automatic tree_t reduce(tree_t rows, int height);
-    reduce = '{default: '0};
+    reduce = '0;
     for (int group = 0; group < height / 3; group++) begin
       {reduce[2*group+1], reduce[2*group]} = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
     end
@@ -150,7 +150,7 @@ module mfnr_accumulate #(
     tree_t second_tree;
 
     always_comb begin
-      second_tree = '{default: '0};
+      second_tree = '0;
       for (int row = 0; row < PARTIALS; row++) begin
         second_tree[row] = partial_stage1[row];
       end
