@@ -62,3 +62,16 @@ set_output_delay {*}$axi_clock -min 0 [get_ports s_axi_* -filter "direction == o
 # within one core clock cycle after an aclk edge.
 set_input_delay {*}$axi_clock -max 400 [get_ports aresetn]
 set_input_delay {*}$axi_clock -min 0 [get_ports aresetn]
+
+# scan ports
+# The chains are idle in functional mode, and their ports keep budgets like those of the pixel and AXI ports.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max 400 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 450 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$axi_clock -max 1100 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_clock -max 1100 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[7]}]

@@ -41,6 +41,13 @@ modes = ["shift"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
+# scan ports in functional mode, where the chains are idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+
 [[macro]]
 name = "fakeram_256x128"
 
