@@ -49,6 +49,9 @@ after the latest full run.
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
 macros that the requirements fix (run r02).
 
+The RTL is frozen at commit 8a71ce1. A later change to `rtl/` needs a reason
+from a report, a review or a failing test.
+
 The block is one level, so flat timing is the block's own timing and needs no
 separate script.
 
