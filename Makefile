@@ -107,7 +107,7 @@ clean:
 FORCE:
 
 # project checks
-.PHONY: ci bench four-state scan-shift vt-mix clock-report signoff views
+.PHONY: ci bench four-state scan-shift vt-mix clock-report signoff views layout-image
 ci:
 	scripts/ci.sh
 
@@ -154,3 +154,8 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+
+# layout picture for the README
+layout-image: final
+	klayout -zz -r scripts/layout_image.py -rd gds=$(RESULTS)/6_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=doc/layout.png

@@ -1,8 +1,196 @@
-# port budgets count from the mean register arrival of the built tree
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# register tree of clk
+# Leaves are the tree nets that reach a flip-flop directly. Clock gates end the search, since a macro must never
+# hang behind a gate.
+set tree_nets [list [[$block findBTerm clk] getNet]]
+set leaves {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  set reaches_register 0
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [lrange [$iterm getAvgXY] 1 2]
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      # dummy loads that balance the tree drive nothing
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend tree_nets $output
+      }
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set reaches_register 1
+    }
+  }
+  if {$reaches_register && $index > 0} {
+    lappend leaves [list $net $points]
+  }
+}
+if {![llength $leaves]} {
+  error "post_cts: the clk tree has no leaf buffer"
+}
+
+# macro clock pins
+# Each macro gets a leaf buffer of its own, driven by the net that drives the nearest register leaf and placed at
+# its clock pin, so that it is clocked like the registers without loading their leaf nets.
+set dbu [$block getDbUnitsPerMicron]
+set macro_leaves {}
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm pin_name
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net points
+    foreach point $points {
+      lassign $point point_x point_y
+      set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  $iterm connect [[$leaf_buffer findITerm A] getNet]
+  lappend macro_leaves [list $pin_name [[$leaf_buffer getMaster] getName] [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] [$best getName]]
+}
+
+# The pins were joined in the database, so the parasitics are estimated again before the resizer edits the nets.
+estimate_parasitics -placement
+set macro_index 0
+foreach entry $macro_leaves {
+  lassign $entry pin_name cell x y leaf
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $cell -location [list $x $y] \
+    -buffer_name macro_clock_$macro_index -net_name macro_clock_$macro_index
+  puts "post_cts: $pin_name behind macro_clock_$macro_index, beside leaf $leaf"
+  incr macro_index
+}
+
+# mean register arrivals
+# The sign-off procedures measure both clocks as the port budgets do, at each corner.
+source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
+proc mean_arrivals {} {
+  set means {}
+  foreach clock {clk aclk} {
+    lassign [::clock_arrival::measure $clock] name pins corners
+    dict for {corner seconds} $corners {
+      dict set means $clock $corner [expr {$seconds * 1e12}]
+    }
+  }
+  return $means
+}
+
+proc arrival_offsets {means} {
+  set offsets {}
+  dict for {corner clk_mean} [dict get $means clk] {
+    dict set offsets $corner [expr {[dict get $means aclk $corner] - $clk_mean}]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {corner offset} $offsets {
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  return $worst
+}
+
+# aclk root delay
+# The aclk tree is far smaller than the clk tree, so its registers are clocked early and every setting bit that
+# crosses to clk would need hold buffers. A chain of buffers after the aclk port buffer brings the mean arrivals of
+# the two clocks within 20 ps of each other at every corner.
+set aclk_loads {}
+foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend aclk_loads $iterm
+  }
+}
+set port_buffer [[lindex $aclk_loads 0] getInst]
+if {[llength $aclk_loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+  error "post_cts: the aclk port does not drive exactly one buffer"
+}
+set root_net [[$port_buffer findITerm Y] getNet]
+set delay_cell [[$port_buffer getMaster] getName]
+set location [$port_buffer getLocation]
+set location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+
+# The port's driving cell is timed afresh only when every delay is invalidated.
+proc measured_offsets {} {
+  estimate_parasitics -placement
+  sta::delays_invalid
+  return [arrival_offsets [mean_arrivals]]
+}
+
+proc add_delay {count} {
+  upvar 1 root_net root_net delay_cell delay_cell location location added added
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [$root_net getName] -buffer_cell $delay_cell -location $location \
+      -buffer_name aclk_delay_$added -net_name aclk_delay_net_$added
+    incr added
+  }
+}
+
+proc shifted {offsets step count} {
+  set result {}
+  dict for {corner offset} $offsets {
+    dict set result $corner [expr {$offset + $count * [dict get $step $corner]}]
+  }
+  return $result
+}
+
+# One buffer gives the step at each corner, from which the rest of the chain is sized.
+set added 0
+set offsets [measured_offsets]
+puts "post_cts: aclk - clk mean arrival before delay (ps): $offsets"
+if {[tcl::mathfunc::max {*}[dict values $offsets]] < -5.0} {
+  add_delay 1
+  set new_offsets [measured_offsets]
+  set step {}
+  dict for {corner offset} $new_offsets {
+    dict set step $corner [expr {$offset - [dict get $offsets $corner]}]
+  }
+  set offsets $new_offsets
+  set count 0
+  for {set trial 1} {$trial <= 40} {incr trial} {
+    if {[worst_offset [shifted $offsets $step $trial]] < [worst_offset [shifted $offsets $step $count]]} {
+      set count $trial
+    }
+  }
+  add_delay $count
+  set offsets [measured_offsets]
+}
+puts "post_cts: $added $delay_cell added after [$port_buffer getName]"
+puts "post_cts: aclk - clk mean arrival after delay (ps): $offsets"
+if {[worst_offset $offsets] > 20.0} {
+  puts "post_cts: WARNING aclk and clk mean arrivals differ by more than 20 ps"
+}
+
+# port budgets count from the mean register arrival of the built tree
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# summary
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts "post_cts: $hold_buffers hold buffers"
+dict for {clock corners} [mean_arrivals] {
+  dict for {corner mean} $corners {
+    puts [format "post_cts: %-4s mean register arrival at %-4s %.1f ps" $clock $corner $mean]
+  }
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
