@@ -21,7 +21,7 @@ at commit 92f1118. SS is 0.63 V and 100 C, FF the fast corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with 5% OCV | setup met at SS after placement (worst +13 ps) and after global route (worst +0.5 ps, flow estimate); routed sign-off timing not yet run | r04, r05 |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup met at SS after placement (worst +13 ps) and after global route (worst +0.5 ps, with global-route parasitics); hold repaired at FF with 18,290 buffers; no extracted sign-off timing yet | r04, r06 |
 | AXI4-Lite clock | 500 MHz, `clk` divided by two | constrained as a generated clock; aclk mean arrival within 14 ps of clk's at SS and 9 ps at FF after the tree | r05 |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between clk and aclk | |
 | Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`) | bench `workload` |
@@ -31,7 +31,7 @@ at commit 92f1118. SS is 0.63 V and 100 C, FF the fast corner.
 | Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7 | floorplan check |
 | Static IR drop | 3% per rail | not yet run | |
-| Vt mix | SLVT at most 35%, RVT at least 30% | after placement 0% SLVT, 81.9% RVT; after closure not yet run | r03 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 0.6% SLVT, 83.5% RVT of 113,326 logic cells after the global-route repair; after routing not yet run | r06 |
 | Size | about 50,000 cells | 94,660 cells after synthesis (ALTERNATES = 3) | r02 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | bench |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench |
@@ -39,11 +39,12 @@ at commit 92f1118. SS is 0.63 V and 100 C, FF the fast corner.
 ## Status
 
 The block is not signed off. The RTL, the bench and the placed design are
-complete. Every bench run passes, and the design meets setup at SS after
-placement and global routing with scan flip-flops, clock gates, 5% OCV and
-30 ps of uncertainty. Detailed routing, the full `signoff run` and the
-hand-off views are the open work, and `signoff/pending` lists what stays open
-after the latest full run.
+complete, and the design meets setup at SS after global routing with scan
+flip-flops, clock gates, 5% OCV and 30 ps of uncertainty. Detailed routing
+of that database (run r07) needed over an hour for its first iteration at 8
+threads and had not converged when work stopped, so no routed database, GDS,
+full `signoff run` or hand-off view exists yet. `signoff/pending` will list
+what the first full run leaves open.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
