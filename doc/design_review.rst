@@ -73,7 +73,8 @@ commit 92f1118. Layout runs that are still to come are marked as planned.
        clock, and only data groups are gated, by the valid bit that enters
        them. The datapath stops only after the pipeline has drained.
      - ``workload``, ``bubbles`` and ``back_to_back`` with ``out_valid`` at 0
-       in the gap after ``out_eof`` (passes on the RTL, netlist runs planned)
+       in the gap after ``out_eof`` (passes on the RTL and, in the gate-level runs
+       of r08, on the netlists)
    * - DR-6
      - With a reference at 4,095 and an alternate at 0 the sum difference is
        36,855. With sigma below 4 DN the distance needs more than 10 bits,

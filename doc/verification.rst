@@ -151,12 +151,21 @@ once on a bad input.
      - Mean, minimum and maximum register arrival, skew and insertion of
        ``clk`` and ``aclk`` at SS and FF, and the difference of the means
 
+Gate-level and logic checks
+===========================
+
+``signoff run`` was run with its logic and gate-level checks on the netlist
+after global routing (run r08), since detailed routing had not finished.
+Gate-level simulation passed all ten runs on the synthesized netlist and on
+the netlist with scan, clock tree and hold buffers, from three random starts
+and from all ones. Equivalence with the synthesized netlist (with
+``scan_en`` at 0), crossings, size and structure passed.
+
 Not yet run
 ===========
 
-Gate-level simulation of the synthesized and final netlists, equivalence,
-and every layout check are run by the full sign-off run, whose open items
-stand in ``signoff/pending``. Frames of more than 16 rows and a
-``FRAME_ROWS`` of 0 (4,096 rows) are not simulated at block level. The output
-clamp at 4,095 cannot be reached by any input, since the numerator is at most
-4,095 times the denominator.
+Every layout, timing and deck check waits for a routed database, and the
+``rtl`` check of the final netlist against the RTL is still to be run. Frames
+of more than 16 rows and a ``FRAME_ROWS`` of 0 (4,096 rows) are not simulated
+at block level. The output clamp at 4,095 cannot be reached by any input,
+since the numerator is at most 4,095 times the denominator.
