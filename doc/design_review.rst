@@ -102,8 +102,10 @@ commit 92f1118. Layout runs that are still to come are marked as planned.
      - medium
      - After the tree is built, the ``aclk`` root is delayed until its mean
        register arrival matches that of ``clk`` within 20 ps at SS and FF.
-     - Clock-tree run record with both mean arrivals at SS and FF and the
-       hold-buffer count (planned)
+     - Clock-tree run record r05: aclk's mean arrival is 13.8 ps after
+       clk's at SS and 9.0 ps at FF with the flow's clock wire estimate,
+       with 16,728 hold buffers after the tree. Figures from extracted
+       wires are planned
    * - DR-9
      - With supply pins on M6 under the M7 routing of the block, the SoC grid
        can join only at the west and east edges. Fed that way, the macro row
