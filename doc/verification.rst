@@ -159,13 +159,13 @@ after global routing (run r08), since detailed routing had not finished.
 Gate-level simulation passed all ten runs on the synthesized netlist and on
 the netlist with scan, clock tree and hold buffers, from three random starts
 and from all ones. Equivalence with the synthesized netlist (with
-``scan_en`` at 0), crossings, size and structure passed.
+``scan_en`` at 0), the comparison with the RTL (50,254 of 50,258 points by
+proof, four by 20,000 random cycles), crossings, size and structure passed.
 
 Not yet run
 ===========
 
-Every layout, timing and deck check waits for a routed database, and the
-``rtl`` check of the final netlist against the RTL is still to be run. Frames
+Every layout, timing and deck check waits for a routed database. Frames
 of more than 16 rows and a ``FRAME_ROWS`` of 0 (4,096 rows) are not simulated
 at block level. The output clamp at 4,095 cannot be reached by any input,
 since the numerator is at most 4,095 times the denominator.

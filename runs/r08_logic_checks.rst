@@ -18,6 +18,8 @@ detailed routing changes no cell.
    PASS  equiv        6 of 6 items passed, 210 s
            note: compared only with scan_en = 0
    PASS  gatesim      20 of 20 items passed, 459 s
+   PASS  rtl          7 of 7 items passed, 814 s
+           note: not a full proof: 4 of 50258 compare points rest on 20000 random cycles (u_accumulate.g_position[0].partial_stage1[1][19], ...
 
 The structure misses are the register map's own: every response is OKAY,
 eight read-data bits are 0 in every register, and the address bits 1:0 and
@@ -26,4 +28,6 @@ in the configuration with that reason, and a second run of structure then
 passed (7 of 7 items). Gate-level simulation passed all ten bench runs on the
 synthesized netlist and on the netlist with scan, clock tree and hold buffers,
 from three random starts and from all ones. Equivalence of that netlist with
-the synthesized one holds with ``scan_en`` at 0.
+the synthesized one holds with ``scan_en`` at 0, and the check against the RTL
+proved 50,254 of 50,258 compare points. The other four, one carry-save bit of
+the accumulate tree in each position, rest on 20,000 random cycles.

@@ -6,4 +6,4 @@ r04,scan,place,0.000,0.000,,,,26700,92f1118,scan swapped and stitched; 57% utili
 r05,scan,cts,0.001,0.000,-0.051,,,28532,531aede+,aclk root delayed by 11 BUFx8 (aclk - clk mean +13.8 ps SS and +9.0 ps FF); 16728 hold buffers; worst hold misses on scan inputs; placement parasitics
 r06,scan,grt,0.001,0.000,0.010,0,,28650,531aede+,1562 more hold buffers (18290 in all); no overflow; 60.9% utilization with macros
 r07,scan,route,,,,0,26069,,531aede+,detailed routing stopped in its second iteration; 26069 markers after the first (one hour at 8 threads)
-r08,scan,grt,,,,,,,bd89852,sign-off size crossings equiv gatesim pass on the global-route netlist; structure passes once the register map bits are listed
+r08,scan,grt,,,,,,,bd89852,sign-off size crossings equiv rtl gatesim pass on the global-route netlist; structure passes once the register map bits are listed
