@@ -1,6 +1,6 @@
-===========================
+============================
 r01 and r02: first synthesis
-===========================
+============================
 
 The first synthesis of the full RTL (ALTERNATES = 3) in the flow's settings
 gave 96,549 cells, ten macros and 25,214 um2, of which 12,640 um2 are the

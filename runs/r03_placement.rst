@@ -1,6 +1,6 @@
-=============================
+============================
 r03 and r04: placement at SS
-=============================
+============================
 
 Both runs place the full design on the planned floorplan at 8 threads, with
 the slow and fast corners loaded and ideal clocks. r03 has no scan. r04 swaps

@@ -1,6 +1,6 @@
-==========================
+======================
 r06: routing with scan
-==========================
+======================
 
 Global routing, its timing repair, detailed routing, fill and the final report ran on the clock tree of r05
 (``FLOW_VARIANT=scan``, 8 threads). Signals route on M2 to M7 and the clock from M4 up.

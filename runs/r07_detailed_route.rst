@@ -1,6 +1,6 @@
-===============================
+=================================
 r07: detailed routing, unfinished
-===============================
+=================================
 
 Detailed routing started on the global routes of r06 (``FLOW_VARIANT=scan``,
 8 threads, 113,326 logic cells, 6,318 taps and ten macros). Its first

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r08: sign-off logic checks on the global-route netlist
-=====================================================
+======================================================
 
 With detailed routing unfinished, the logic and gate-level checks of
 ``signoff run`` were run on the database of r06, through a copy of the
