@@ -40,11 +40,14 @@ at commit 92f1118. SS is 0.63 V and 100 C, FF the fast corner.
 
 The block is not signed off. The RTL, the bench and the placed design are
 complete, and the design meets setup at SS after global routing with scan
-flip-flops, clock gates, 5% OCV and 30 ps of uncertainty. Detailed routing
-of that database (run r07) needed over an hour for its first iteration at 8
-threads and had not converged when work stopped, so no routed database, GDS,
-full `signoff run` or hand-off view exists yet. `signoff/pending` will list
-what the first full run leaves open.
+flip-flops, clock gates, 5% OCV and 30 ps of uncertainty. The logic and
+gate-level checks of `signoff run` pass on the netlist after global routing
+(run r08): gate-level simulation of all ten runs, equivalence, the match with
+the RTL, crossings, size and structure. Detailed routing of that database
+(run r07) needed an hour for its first iteration at 8 threads and had not
+converged when work stopped, so no routed database, GDS, extracted timing,
+IR-drop result or hand-off view exists yet. `signoff/pending` lists each check
+that waits for it.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
