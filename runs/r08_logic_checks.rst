@@ -31,3 +31,12 @@ from three random starts and from all ones. Equivalence of that netlist with
 the synthesized one holds with ``scan_en`` at 0, and the check against the RTL
 proved 50,254 of 50,258 compare points. The other four, one carry-save bit of
 the accumulate tree in each position, rest on 20,000 random cycles.
+
+The project's own shift simulation (``scripts/scan_shift.sh``) ran on the same
+database, with the hold buffers on the scan links in place:
+
+.. code-block:: text
+
+   scan_shift: chain 0 2236 flops, scan_out inverted 0
+   scan_shift: chain 7 585 flops, scan_out inverted 1
+   scan_shift: PASS 8 chains, 256 bits each, after 2492 shift edges
