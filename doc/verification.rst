@@ -162,7 +162,7 @@ and from all ones. Equivalence with the synthesized netlist (with
 ``scan_en`` at 0), the comparison with the RTL (50,254 of 50,258 points by
 proof, four by 20,000 random cycles), crossings, size and structure passed.
 The shift simulation passed through all eight chains of the same netlist
-(seven of 2,236 flip-flops on ``clk`` and one of 585 on ``aclk``).
+(seven of 2,235 or 2,236 flip-flops on ``clk`` and one of 585 on ``aclk``).
 
 Not yet run
 ===========

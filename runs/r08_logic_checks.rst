@@ -37,6 +37,6 @@ database, with the hold buffers on the scan links in place:
 
 .. code-block:: text
 
-   scan_shift: chain 0 2236 flops, scan_out inverted 0
+   scan_shift: chain 0 2235 flops, scan_out inverted 1
    scan_shift: chain 7 585 flops, scan_out inverted 1
    scan_shift: PASS 8 chains, 256 bits each, after 2492 shift edges
