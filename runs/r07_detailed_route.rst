@@ -18,9 +18,16 @@ markers, most of them on M2 and M3.
    eolKeepOut           0   7650      0    645      0    428      0     21      0      3      0      0
    [INFO DRT-0267] cpu time = 07:40:37, elapsed time = 01:01:11, memory = 31951.97 (MB), peak = 33884.19 (MB)
 
-The second iteration ran at about 8 minutes for each tenth of the design,
-so the route could not end in the time left, and the run was stopped with the
-session. No routed database was written.
+The second iteration ran at about ten minutes for each tenth of the design
+and had brought the count down to 13,785 markers at 60%, so the route could
+not end in the time left, and the run was stopped with the session. No routed
+database was written.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 50% with 19176 violations.
+       Completing 60% with 13785 violations.
 
 Cause and next step
 -------------------
