@@ -2,8 +2,8 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+FLOW_VARIANT ?= scan
+NUM_CORES ?= 14
 WORK_HOME := $(CURDIR)/build/flow
 PLATFORM_NAME := asap7
 DESIGN := sucrose_mfnr

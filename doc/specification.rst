@@ -782,8 +782,13 @@ Clock tree
 
 The clock ports enter at the south edge. The tree builder builds a separate
 tree for the macro clock pins. These pins are moved off that tree and hung on
-the register tree after it has been built, so that macros and flops are
-balanced. After the tree is built, the ``aclk`` root is delayed until the mean
+the register tree after it has been built. Each macro gets its own buffer,
+which is moved up the register tree while that clocks the macro earlier at
+SS and at FF, until it leads the mean register arrival by 50 ps, and never by
+more than 200 ps. The lead covers the 50 ps hold time of the macro inputs,
+which would otherwise need hold buffers on each of the 1,252 macro input
+pins. The paths into the macros start at registers and give up the lead from
+their setup slack, and the read paths gain it. After the tree is built, the ``aclk`` root is delayed until the mean
 register arrival of ``aclk`` matches that of ``clk`` within 20 ps at SS and at
 FF. The ``clk`` tree reaches about 13,000 flops and the macros with about
 280 ps of insertion delay at SS, and the ``aclk`` tree about 800 flops with

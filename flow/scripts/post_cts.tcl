@@ -170,6 +170,90 @@ if {[worst_offset $offsets] > 20.0} {
   puts "post_cts: WARNING aclk and clk mean arrivals differ by more than 20 ps"
 }
 
+# macro clock lead
+# Every macro input has a hold time of 50 ps, which at the register arrival costs about five hold buffers a pin,
+# crowded at the pin edge. Each macro's buffer is moved up the register tree, one level a round, while that brings
+# its clock earlier at every corner, until the macro is clocked at least 50 ps before the mean register arrival. A
+# move is taken back where the longer wire to a higher tree net makes the clock later at any corner, or where it
+# would put the macro more than 200 ps ahead, since the paths into the macros give up that much setup.
+proc macro_leads {} {
+  upvar 1 macro_leaves macro_leaves
+  set clk_means [dict get [mean_arrivals] clk]
+  set leads {}
+  foreach entry $macro_leaves {
+    set pin [get_pins [lindex $entry 0]]
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+    set lead {}
+    dict for {corner seconds} $arrivals {
+      dict set lead $corner [expr {[dict get $clk_means $corner] - $seconds * 1e12}]
+    }
+    lappend leads $lead
+  }
+  return $leads
+}
+
+proc macro_buffer {index} {
+  set iterm [lindex $::macro_clock_pins $index 0]
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+proc drive_from {index net} {
+  set input [[macro_buffer $index] findITerm A]
+  $input disconnect
+  $input connect $net
+}
+
+proc retimed_leads {} {
+  uplevel 1 {
+    estimate_parasitics -placement
+    sta::delays_invalid
+    macro_leads
+  }
+}
+
+set leads [macro_leads]
+for {set index 0} {$index < $macro_index} {incr index} {
+  set net [[[macro_buffer $index] findITerm A] getNet]
+  puts "post_cts: [[macro_buffer $index] getName] on [$net getName], lead over the clk mean (ps): [lindex $leads $index]"
+}
+set held {}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved {}
+  for {set index 0} {$index < $macro_index} {incr index} {
+    if {$index in $held || [tcl::mathfunc::min {*}[dict values [lindex $leads $index]]] >= 50.0} continue
+    set net [[[macro_buffer $index] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    drive_from $index [[[$driver getInst] findITerm A] getNet]
+    lappend moved [list $index $net]
+  }
+  if {![llength $moved]} break
+  set new_leads [retimed_leads]
+  set reverted 0
+  foreach entry $moved {
+    lassign $entry index net
+    set better 1
+    dict for {corner lead} [lindex $new_leads $index] {
+      if {$lead <= [dict get [lindex $leads $index] $corner] || $lead > 200.0} {
+        set better 0
+      }
+    }
+    if {!$better} {
+      drive_from $index $net
+      lappend held $index
+      incr reverted
+    }
+  }
+  set leads $new_leads
+  if {$reverted} {
+    set leads [retimed_leads]
+  }
+}
+for {set index 0} {$index < $macro_index} {incr index} {
+  set net [[[macro_buffer $index] findITerm A] getNet]
+  puts "post_cts: [[macro_buffer $index] getName] driven from [$net getName], lead over the clk mean (ps): [lindex $leads $index]"
+}
+
 # port budgets count from the mean register arrival of the built tree
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
