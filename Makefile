@@ -30,7 +30,7 @@ INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/scan_swap.tcl flow/scr
   flow/scripts/pdn.tcl
 INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/scan_enable.tcl
 INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
-INPUTS_route :=
+INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl
 INPUTS_final :=
 
 PREVIOUS_floorplan := synth

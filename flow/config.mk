@@ -54,3 +54,4 @@ export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/scan_enable.tcl
 
 # clock tree, routing and finishing
 include $(PROJECT_DIR)/flow/backend.mk
+include $(PROJECT_DIR)/flow/route.mk

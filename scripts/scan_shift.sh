@@ -2,7 +2,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-results=$root/build/flow/results/asap7/sucrose_mfnr/main
+results=$root/build/flow/results/asap7/sucrose_mfnr/scan
 design=${1:-$results/6_final.odb}
 chains=${2:-$results/scan_chains.txt}
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
