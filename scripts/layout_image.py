@@ -10,9 +10,10 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.zoom_fit()
 
-# the die is twice as wide as tall
-box = view.box()
-height = int(width * box.height() / box.width()) + 1
+# the picture has the die's own proportions
+die = view.cellview(0).cell.dbbox()
+height = int(width * die.height() / die.width()) + 1
+view.resize(width, height)
+view.zoom_box(die)
 view.save_image(image, width, height)
