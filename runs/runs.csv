@@ -7,3 +7,6 @@ r05,scan,cts,0.001,0.000,-0.051,,,28532,531aede+,aclk root delayed by 11 BUFx8 (
 r06,scan,grt,0.001,0.000,0.010,0,,28650,531aede+,1562 more hold buffers (18290 in all); no overflow; 60.9% utilization with macros
 r07,scan,route,,,,0,26069,,531aede+,detailed routing stopped in its second iteration; 26069 markers after the first (one hour at 8 threads)
 r08,scan,grt,,,,,,,bd89852,sign-off size crossings equiv rtl gatesim pass on the global-route netlist; structure passes once the register map bits are listed
+r09,scan,cts,0.000,0.000,-0.101,,,,e1e8cd7,rebuilt from synthesis at 14 threads; distance-buffer macros clocked 52 ps early at FF; line-buffer macros stay late; 16791 hold buffers; aclk - clk +6.8 ps SS and +4.1 ps FF
+r10,scan,route,0.000,0.000,0.010,0,0,15874,aa36572,global routes remade with 0.50 on M2 and 0.40 on M3; detailed route 23382 markers after iteration 0 and none after five (1 h 34 min); 2142 more hold buffers (18933 in all); cell area without macros
+r11,scan,signoff,0.019,,-0.007,,0,15874,aa36572,full sign-off run; all checks pass but slack (hold -6.8 ps SS and -5.5 ps FF) and clocks (port registers 88.8 ps from the mean at SS; clock-pin slew 69 ps at TT); IR drop 0.95%
