@@ -6,7 +6,8 @@ The table lists the faults found in the plan of Sucrose-MFNR before design
 work, each with the case that fails, its severity, the fix that the
 specification now carries and the testbench run or run record that covers it.
 Testbench runs marked as passing passed in ``signoff run --only bench`` at
-commit 92f1118. Layout runs that are still to come are marked as planned.
+commit 92f1118 and again in the full sign-off run of the routed design
+(run r11).
 
 .. list-table::
    :header-rows: 1
@@ -102,18 +103,18 @@ commit 92f1118. Layout runs that are still to come are marked as planned.
      - medium
      - After the tree is built, the ``aclk`` root is delayed until its mean
        register arrival matches that of ``clk`` within 20 ps at SS and FF.
-     - Clock-tree run record r05: aclk's mean arrival is 13.8 ps after
-       clk's at SS and 9.0 ps at FF with the flow's clock wire estimate,
-       with 16,728 hold buffers after the tree. Figures from extracted
-       wires are planned
+     - Clock-tree run records r05 and r09, and the sign-off run r11: with
+       extracted wires aclk's mean arrival is 17.5 ps after clk's at SS,
+       13.9 ps at TT and 9.4 ps at FF
    * - DR-9
      - With supply pins on M6 under the M7 routing of the block, the SoC grid
        can join only at the west and east edges. Fed that way, the macro row
        alone drops about 76 mV (12%) against the limit of 3%.
      - medium
      - M7 straps over the M6 straps, and the supply pins of the block on M7.
-     - Grid and IR run record with the supply pins on M7, and the LEF
-       abstract (planned)
+     - Sign-off run r11: the static drop is 6.0 mV (0.95%) with each rail
+       fed at its 29 M7 pin shapes. The LEF abstract is built by
+       ``make views``
    * - R2-1
      - After a core reset in mid-frame the aligner is short of credits. If
        it continues from its stripe position without ``in_sof``, each of its
@@ -140,8 +141,9 @@ commit 92f1118. Layout runs that are still to come are marked as planned.
      - The integration notes require the two ports to be aligned within
        20 ps at the block boundary. The constraints add 20 ps to the setup
        and the hold uncertainty of every path between the two clocks.
-     - Timing run of the ``func`` constraints with the added uncertainty
-       (planned)
+     - Sign-off run r11 of the ``func`` constraints with the added
+       uncertainty: every aclk endpoint meets hold by at least 11.5 ps, and
+       setup is met at every corner
    * - R2-4
      - Beats without ``in_sof`` arrive during the flush (a frame longer than
        ``FRAME_ROWS``) or between frames (a short frame), and their handling

@@ -154,20 +154,22 @@ once on a bad input.
 Gate-level and logic checks
 ===========================
 
-``signoff run`` was run with its logic and gate-level checks on the netlist
-after global routing (run r08), since detailed routing had not finished.
-Gate-level simulation passed all ten runs on the synthesized netlist and on
-the netlist with scan, clock tree and hold buffers, from three random starts
-and from all ones. Equivalence with the synthesized netlist (with
-``scan_en`` at 0), the comparison with the RTL (50,254 of 50,258 points by
-proof, four by 20,000 random cycles), crossings, size and structure passed.
-The shift simulation passed through all eight chains of the same netlist
-(seven of 2,235 or 2,236 flip-flops on ``clk`` and one of 585 on ``aclk``).
+The full ``signoff run`` of the routed design (run r11) passed gate-level
+simulation of all ten runs on the synthesized and the final netlist, from
+three random starts and from all ones, equivalence of the final netlist with
+the synthesized one (with ``scan_en`` at 0), the comparison with the RTL,
+crossings, size and structure. An earlier run on the netlist after global
+routing (run r08) proved 50,254 of 50,258 points of the RTL comparison and
+covered four by 20,000 random cycles.
+
+The shift simulation passed through all eight chains of the final database
+(seven of 2,235 or 2,236 flip-flops on ``clk`` and one of 585 on ``aclk``),
+and the Vt mix script gave 0.5% SLVT and 83.7% RVT of 113,980 logic cells.
 
 Not yet run
 ===========
 
-Every layout, timing and deck check waits for a routed database. Frames
+An ECO for the hold misses of run r11 has not been run. Frames
 of more than 16 rows and a ``FRAME_ROWS`` of 0 (4,096 rows) are not simulated
 at block level. The output clamp at 4,095 cannot be reached by any input,
 since the numerator is at most 4,095 times the denominator.

@@ -8,46 +8,51 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placed design of run r03: the ten macros in one row
-along the north edge (the reference pair, the three alternate pairs, then the
+The picture shows the routed GDS of run r10: the ten macros in one row along
+the north edge (the reference pair, the three alternate pairs, then the
 distance buffer's column), with the datapath below them from the input pins on
 the west edge to the output pins on the east edge.
 
 ## Targets and results
 
 Figures are from the runs named beside them (records in `runs/`) at the
-commits given there, and from `signoff run --only lock,design,bench,coverage,mutants`
-at commit 92f1118. SS is 0.63 V and 100 C, FF the fast corner.
+commits given there. Run r11 is the full `signoff run` of the routed design at
+commit aa36572. SS is 0.63 V and 100 C, FF the fast corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with 5% OCV | setup met at SS after placement (worst +13 ps) and after global route (worst +0.5 ps, with global-route parasitics); hold repaired at FF with 18,290 buffers; no extracted sign-off timing yet | r04, r06 |
-| AXI4-Lite clock | 500 MHz, `clk` divided by two | constrained as a generated clock; aclk mean arrival within 14 ps of clk's at SS and 9 ps at FF after the tree | r05 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between clk and aclk | |
-| Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`) | bench `workload` |
-| Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | bench `workload` |
-| Port budgets | 400 ps in, 450 ps out, 1.1 ns AXI | in both SDC files, against the mean register clock arrival | early sign-off |
-| Outline | 2:1 at 54% starting utilization | core 306.7 by 153.4 um, 54.2% at the floorplan, 57% after scan | r03, r04 |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup met at every corner with extracted wires (worst +19.2 ps at SS); hold misses by up to 6.8 ps at SS on 2 endpoints and 5.5 ps at FF on 8 | r11 |
+| AXI4-Lite clock | 500 MHz, `clk` divided by two | aclk mean arrival 17.5 ps after clk's at SS, 13.9 at TT and 9.4 at FF; every aclk endpoint meets hold by 11.5 ps or more | r11 |
+| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | port registers up to 88.8 ps from the mean at SS (504 of 988 over); slew 69 ps at TT on 8 pins | r11 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between clk and aclk | r11 (sdc passes) |
+| Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`) | r11, bench `workload` |
+| Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | r11, bench `workload` |
+| Port budgets | 400 ps in, 450 ps out, 1.1 ns AXI | in both SDC files, against the mean register clock arrival | r11 (sdc passes) |
+| Outline | 2:1 at 54% starting utilization | core 306.7 by 153.4 um, 54.2% at the floorplan, 57% after scan, 61.0% routed | r03, r04, r11 |
 | Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side | floorplan check |
-| Signal layers | M1 to M7 | M2 to M7 | floorplan check |
-| Static IR drop | 3% per rail | not yet run | |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 0.6% SLVT, 83.5% RVT of 113,326 logic cells after the global-route repair; after routing not yet run | r06 |
-| Size | about 50,000 cells | 94,660 cells after synthesis (ALTERNATES = 3) | r02 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | bench |
+| Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker | r10, r11 |
+| Static IR drop | 3% per rail | 6.0 mV (0.95%), fed at the M7 pins | r11 |
+| Power | no target | 100.8 mW on the workload at SS, 55.4 mW of it in the macros (estimate, typical macro views) | r11 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 0.5% SLVT, 15.8% LVT, 83.7% RVT of 113,980 logic cells (`make vt-mix` on the final database) | r10 |
+| Size | about 50,000 cells | 93,929 cells after synthesis (ALTERNATES = 3), 113,980 logic cells routed | r11 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | r11 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r11 |
 
 ## Status
 
-The block is not signed off. The RTL, the bench and the placed design are
-complete, and the design meets setup at SS after global routing with scan
-flip-flops, clock gates, 5% OCV and 30 ps of uncertainty. The logic and
-gate-level checks of `signoff run` pass on the netlist after global routing
-(run r08): gate-level simulation of all ten runs, equivalence, the match with
-the RTL, crossings, size and structure. Detailed routing of that database
-(run r07) needed an hour for its first iteration at 8 threads and had not
-converged when work stopped, so no routed database, GDS, extracted timing,
-IR-drop result or hand-off view exists yet. `signoff/pending` lists each check
-that waits for it.
+The block is not signed off. The full `signoff run` of the routed design
+(run r11) passes every check except two, which stand in `signoff/pending`:
+
+- slack: hold misses by up to 6.8 ps after extraction, on 2 endpoints at SS
+  and 8 at FF. The flow repaired hold to a 10 ps margin with global-route
+  parasitics. An ECO on the routed database with extracted parasitics has
+  not been run yet.
+- clocks: half of the 988 registers on port paths are more than 50 ps from
+  the mean clock arrival at SS (worst 88.8 ps), and 8 clock pins see 69 ps of
+  slew at TT against 60 ps.
+
+The scan shift simulation passes through all eight chains of the final
+database, and the Vt mix is met.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
