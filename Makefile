@@ -125,7 +125,7 @@ vt-mix: final
 
 clock-report: final
 	$(ORFS) vars
-	DATABASE=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/sucrose_mfnr_{corner}.spef FLOW_VARS=$(OBJECTS)/vars.tcl \
+	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FLOW_VARS=$(OBJECTS)/vars.tcl \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/clock_report.tcl
 
 signoff: final views

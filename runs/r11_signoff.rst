@@ -57,3 +57,25 @@ on the read-pending flops of the line-buffer wrappers. Their clock net was not e
 
 The DRC deck ran on 103 of the die's 512 windows, which the command chooses. LVS traced metal and vias to the cell
 pins, since the kit has no LVS deck, and took the macros as their LEF pins.
+
+Project scripts on the final database
+-------------------------------------
+
+``make views`` wrote the GDS, LEF, Liberty and SPEF for SS, TT and FF, the netlist and the SDC files in one
+session a corner (15 minutes). ``make vt-mix``, ``make clock-report`` and ``make scan-shift`` ran on the same
+database.
+
+.. code-block:: text
+
+   vt_mix: PASS SLVT 0.5% (at most 35%), RVT 83.7% (at least 30%)
+   scan_shift: PASS 8 chains, 256 bits each, after 2492 shift edges
+   clock corner registers      mean       min       max      skew  insertion
+   clk   slow       15651     537.0     450.5     691.9     241.4      537.0
+   clk   fast       15651     281.5     235.7     354.1     118.4      281.5
+   aclk  slow         585     554.4     549.7     557.6       7.9      554.4
+   aclk  fast         585     290.9     288.6     293.3       4.7      290.9
+   clock_report: slow aclk - clk mean arrival +17.5 ps, within 20 ps
+   clock_report: fast aclk - clk mean arrival +9.4 ps, within 20 ps
+
+The clock report reads the flow's extraction of the final database, which uses the same rules at both corners, and
+its means equal those of the sign-off run.
