@@ -6,6 +6,13 @@ r11: first full sign-off run
 aa36572, 14 jobs, 31 minutes). The verdict was FAIL, but every check passed apart from its stale pending row, except
 slack and clocks. The pending file now holds only those two.
 
+A second full run with ``--record`` on the same files wrote ``runs/signoff.csv`` and gave the same figures. With
+the new pending file its verdict is open, not failed.
+
+.. code-block:: text
+
+   SIGNOFF OPEN sucrose_mfnr (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 .. code-block:: text
 
    OPEN  slack        30 of 36 items passed, 634 s

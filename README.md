@@ -41,7 +41,8 @@ commit aa36572. SS is 0.63 V and 100 C, FF the fast corner.
 ## Status
 
 The block is not signed off. The full `signoff run` of the routed design
-(run r11) passes every check except two, which stand in `signoff/pending`:
+(run r11) ends in SIGNOFF OPEN: every check passes except two, which stand in
+`signoff/pending`:
 
 - slack: hold misses by up to 6.8 ps after extraction, on 2 endpoints at SS
   and 8 at FF. The flow repaired hold to a 10 ps margin with global-route
