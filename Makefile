@@ -39,7 +39,7 @@ PREVIOUS_cts := place
 PREVIOUS_route := cts
 PREVIOUS_final := route
 
-.PHONY: all synth floorplan place cts route final ci-flow early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final eco ci-flow early check-floorplan clean FORCE
 all: final
 
 synth: $(STAMPS)/synth.done
@@ -91,6 +91,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 	cmp -s $< $@ || $(ORFS) do-finish do-gds
 	cp $< $@
+
+# timing repair on the routed database with extracted parasitics, written beside the flow's results
+ECO_DIR := $(WORK_HOME)/eco
+eco: route
+	$(ORFS) vars
+	mkdir -p $(ECO_DIR)
+	FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
+	  ECO_OUTPUT=$(ECO_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/5_route.spef ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 
 # checks
 check-floorplan: place

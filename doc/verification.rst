@@ -169,7 +169,7 @@ and the Vt mix script gave 0.5% SLVT and 83.7% RVT of 113,980 logic cells.
 Not yet run
 ===========
 
-An ECO for the hold misses of run r11 has not been run. Frames
+The ECO for the hold misses of run r11 did not finish its routing (run r12). Frames
 of more than 16 rows and a ``FRAME_ROWS`` of 0 (4,096 rows) are not simulated
 at block level. The output clamp at 4,095 cannot be reached by any input,
 since the numerator is at most 4,095 times the denominator.

@@ -46,8 +46,8 @@ The block is not signed off. The full `signoff run` of the routed design
 
 - slack: hold misses by up to 6.8 ps after extraction, on 2 endpoints at SS
   and 8 at FF. The flow repaired hold to a 10 ps margin with global-route
-  parasitics. An ECO on the routed database with extracted parasitics has
-  not been run yet.
+  parasitics. The ECO script on the routed database (run r12) fixes them
+  with 21 buffers, but its routing has not been run to the end.
 - clocks: half of the 988 registers on port paths are more than 50 ps from
   the mean clock arrival at SS (worst 88.8 ps), and 8 clock pins see 69 ps of
   slew at TT against 60 ps.
@@ -90,6 +90,7 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout, and Python 3.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each reruns only when the content of its inputs changes |
+| `make eco` | timing repair of the routed database with extracted parasitics, written to `build/flow/eco/`; not yet part of `final` (run r12) |
 | `make signoff` | every stage to GDS, the full `signoff run` and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, per-corner Liberty, netlist, SPEF and SDC |
 
