@@ -46,8 +46,9 @@ The block is not signed off. The full `signoff run` of the routed design
 
 - slack: hold misses by up to 6.8 ps after extraction, on 2 endpoints at SS
   and 8 at FF. The flow repaired hold to a 10 ps margin with global-route
-  parasitics. The ECO script on the routed database (run r12) fixes them
-  with 21 buffers, but its routing has not been run to the end.
+  parasitics. The ECO script on the routed database (run r12) brings every
+  endpoint to a 5 ps margin with 21 buffers before routing, but its routing
+  has not been run to the end.
 - clocks: half of the 988 registers on port paths are more than 50 ps from
   the mean clock arrival at SS (worst 88.8 ps), and 8 clock pins see 69 ps of
   slew at TT against 60 ps.
