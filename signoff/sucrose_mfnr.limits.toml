@@ -79,3 +79,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1060
+
+# outline at RTL freeze: 2:1 core at 54% starting utilization of the frozen netlist with its ten macros,
+# (25,272 um2 of cells and macros) / 0.54 = 46,800 um2 of core, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 50000
