@@ -116,7 +116,7 @@ clean:
 FORCE:
 
 # project checks
-.PHONY: ci bench four-state scan-shift vt-mix clock-report signoff views layout-image
+.PHONY: ci bench four-state scan-shift vt-mix idle-power clock-report signoff views layout-image liberty-check lef-check vt-report
 ci:
 	scripts/ci.sh
 
@@ -132,6 +132,10 @@ scan-shift: final
 vt-mix: final
 	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/vt_mix.tcl
 
+# idle power at SS and TT
+idle-power: final
+	NUM_CORES=$(NUM_CORES) scripts/idle_power.sh $(RESULTS)/6_final.odb
+
 clock-report: final
 	$(ORFS) vars
 	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FLOW_VARS=$(OBJECTS)/vars.tcl \
@@ -140,13 +144,15 @@ clock-report: final
 signoff: final views
 	mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(NUM_CORES) | tee build/signoff/$(DESIGN).log || true
-	$(MAKE) four-state scan-shift vt-mix clock-report
+	$(MAKE) four-state scan-shift vt-mix clock-report liberty-check lef-check
 	grep -q '^SIGNOFF PASS' build/signoff/$(DESIGN).log
 
 # hand-off views, one session a corner
 VIEWS := build/views
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-view_libs = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
+# The kit has a second, later SIMPLE_RVT_FF; the flow's fast corner reads the first, so the views do too.
+view_libs = $(filter-out %_250407.lib.gz,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*)))) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
 views: final
@@ -163,6 +169,32 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+
+# view checks
+# The Liberty views are held to the flat timing of the routed design at the slow and the fast corner.
+VIEW_CHECK_CORNERS := SS FF
+liberty-check: views
+	failed=0; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	  libs='$(call view_libs,SS)'; \
+	  [ $$corner = TT ] && libs='$(call view_libs,TT)'; \
+	  [ $$corner = FF ] && libs='$(call view_libs,FF)'; \
+	  DATABASE=$(RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib \
+	    SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef VIEW_SDC=$(VIEWS)/$(DESIGN)_view.sdc \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/liberty_check.tcl || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "liberty_check: PASS"; else echo "liberty_check: FAIL"; exit 1; fi
+
+lef-check: views
+	LEF=$(VIEWS)/$(DESIGN).lef DATABASE=$(RESULTS)/6_final.odb \
+	  openroad -python -no_splash -exit scripts/lef_check.py
+
+# Vt mix report of the hand-off, with cells by unit and leakage by flavour at SS and TT
+vt-report: final
+	mkdir -p $(VIEWS)
+	LEAKAGE_CORNERS='SS TT' LEAKAGE_LIBS_SS='$(call view_libs,SS)' LEAKAGE_LIBS_TT='$(call view_libs,TT)' \
+	  DATABASE=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/vt_mix.tcl \
+	  | tee $(VIEWS)/$(DESIGN)_vt_mix.rpt
 
 # layout picture for the README
 layout-image: final

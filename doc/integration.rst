@@ -121,6 +121,83 @@ edges. The limit of the block for static IR drop is 3% per rail from these pins,
 macro. The drop of the SoC grid down to the M7 pins adds to it, and the SoC
 budget must leave this share to the block.
 
+Idle power
+==========
+
+The camera keeps the block powered through viewfinder idle between bursts.
+Both clocks run and no beat arrives, and every clock gate of the datapath is
+closed once the last flush beat has left the output register. The power that
+remains is drawn by the clock tree up to the gates, the registers on the free
+clocks, the clock pins of the macros and the leakage of every cell.
+
+.. list-table:: Idle power in mW
+   :header-rows: 1
+
+   * - Corner
+     - Total
+     - Clock network
+     - Register clock pins
+     - Macro clock pins
+     - Leakage
+     - RVT
+     - LVT
+     - SLVT
+     - Macros
+   * - SS, 0.63 V, 100 C
+     - 30.62
+     - 1.527
+     - 0.424
+     - 26.90
+     - 1.767
+     - 0.202
+     - 0.213
+     - 0.063
+     - 1.289
+   * - TT, 0.7 V, 25 C
+     - 30.71
+     - 1.939
+     - 0.539
+     - 26.90
+     - 1.335
+     - 0.014
+     - 0.021
+     - 0.011
+     - 1.289
+
+The three clock columns are dynamic power, and with the leakage they add up
+to the total. The clock network is the clock group of the power report (tree
+buffers and clock gates). The register clock pins are the internal power of
+the registers that stay on the free clocks, since no register output toggles
+in the window. The last four columns split the leakage by Vt class.
+
+The macros dominate. Their Liberty view charges 1.345 pJ on each clock edge
+whether ``ce_in`` is high or not, so the ten macros draw 26.9 mW from their
+free-running clock pins alone. This view is abstract and typical only, so the
+macro figures are estimates and equal at both corners. The leakage of the
+standard cells is 0.48 mW at SS and 0.047 mW at TT. At SS the RVT cells,
+83.7% of the logic cells, leak 0.20 mW, and the other 16.3% leak 0.28 mW.
+The sustained workload draws 100.8 mW at SS for comparison.
+
+The figures come from the idle-power script (``make idle-power``) on the
+routed database of run r11. The script writes a netlist from the database and
+simulates it in Icarus with the cell models of the kit, renamed for each Vt
+class, as the scan shift check does. Both resets are held for 16 ``clk``
+cycles and released. ``FRAME_ROWS`` is set to 1 with ``UPDATE``, and one row
+of 512 random beats is sent. The testbench checks that 512 quads and one
+``out_eof`` come out, waits 100 cycles and then records a VCD of 512 ``clk``
+cycles without a beat.
+
+OpenROAD then takes each corner in its own session. It reads the cell Liberty
+of the three Vt classes and the macro Liberty, the database, parasitics
+extracted with the flow's RCX rules, the functional constraints with
+propagated clocks and the VCD, and reports power. The leakage by Vt class is
+the sum of the leakage of each instance, grouped by the suffix of its cell
+name, and must add up to the reported total. The script fails when the VCD
+annotates less than 98% of the pins. In this run it annotated 99.45%, and all
+154 clock gates were closed in the window. The 2,082 pins left out belong to
+tree buffers below the clock gates, whose names the VCD reader does not match.
+They take the zero activity of the gate outputs by propagation.
+
 Hand-off views
 ==============
 

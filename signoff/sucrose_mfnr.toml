@@ -75,3 +75,60 @@ reason = "registers are word aligned and at most 16 bits wide, so address bits 1
 [power]
 mode = "func"
 workload = "test=workload"
+
+# faults of the project's own checks, run by the release
+# The routed database and the views are taken as built (make -o), so that a check reads the planted file and
+# make does not run the flow or write the views again.
+
+# four-state reset check
+[[fault]]
+name = "unreset_out_eof"
+patch = "tests/faults/unreset_out_eof.patch"
+command = "scripts/four_state.sh"
+says = "four_state: FAIL out_eof is unknown"
+release = true
+
+# Vt mix of the routed database
+[[fault]]
+name = "slvt_everywhere"
+build = "openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "make -o final vt-mix"
+says = "vt_mix: FAIL SLVT share"
+release = true
+needs = ["build/flow/results/asap7/sucrose_mfnr/scan/6_final.odb"]
+
+# shift through every chain
+[[fault]]
+name = "broken_chain"
+build = "openroad -no_init -no_splash -exit tests/faults/broken_chain.tcl"
+command = "make -o final scan-shift"
+says = "scan_shift: FAIL chain 3"
+release = true
+needs = ["build/flow/results/asap7/sucrose_mfnr/scan/6_final.odb"]
+
+# balance of the aclk and clk trees
+[[fault]]
+name = "slow_aclk_root"
+build = "openroad -no_init -no_splash -exit tests/faults/slow_aclk_root.tcl"
+command = "make -o final clock-report"
+says = "clock_report: FAIL aclk and clk mean arrivals differ"
+release = true
+needs = ["build/flow/results/asap7/sucrose_mfnr/scan/6_final.odb", "build/flow/results/asap7/sucrose_mfnr/scan/6_final.spef"]
+
+# Liberty views against the flat timing
+[[fault]]
+name = "shifted_setup"
+build = "tests/faults/shifted_setup.sh"
+command = "make -o views liberty-check"
+says = "liberty_check: FAIL SS the view and the flat timing differ"
+release = true
+needs = ["build/flow/results/asap7/sucrose_mfnr/scan/6_final.odb", "build/views/sucrose_mfnr_SS.spef", "build/views/sucrose_mfnr_FF.spef"]
+
+# abstract against the pin plan and the routed die
+[[fault]]
+name = "moved_pin"
+build = "tests/faults/moved_pin.sh"
+command = "make -o views lef-check"
+says = "lef_check: FAIL"
+release = true
+needs = ["build/flow/results/asap7/sucrose_mfnr/scan/6_final.odb"]
