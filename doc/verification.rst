@@ -126,6 +126,14 @@ cycle, and both follow from the structure below, so no test can catch them.
        replaced by top-border replication. The mutant also makes a read and
        a write meet on one bank, which the wrapper's assertion flags in
        simulation of the RTL, but mutants are simulated without assertions.
+       A collision check in the testbench itself was tried in a scratch copy
+       with hierarchical references to the ten wrappers. It failed all ten
+       runs of the mutant (first at cycle 243, even banks of every line
+       buffer) and passed the unchanged RTL, but it cannot stand. The sign-off
+       design check refuses a bench that reaches inside the design, and the
+       mutant runs simulate the flattened netlist, where the wrapper enables
+       no longer exist and the macro pins carry only the write. The mutant
+       stays listed as a survivor.
 
 Project checks
 ==============
