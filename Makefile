@@ -31,12 +31,14 @@ INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/scan_swap.tcl flow/scr
 INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/scan_enable.tcl
 INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_clock.tcl
 INPUTS_final :=
 
 PREVIOUS_floorplan := synth
 PREVIOUS_place := floorplan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
+PREVIOUS_eco := route
 PREVIOUS_final := route
 
 .PHONY: all synth floorplan place cts route final eco ci-flow early check-floorplan clean FORCE
@@ -47,6 +49,7 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 ci-flow: place check-floorplan early
@@ -88,18 +91,21 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	cmp -s $< $@ || $(ORFS) do-route
 	cp $< $@
 
+# timing ECO on the routed database
+# It moves the port registers towards the mean clock arrival, splits far leaves and mends setup and hold on freshly
+# extracted parasitics, then routes the block again. Its database is not yet taken into final (run r13).
+LOGS := $(WORK_HOME)/logs/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
+	cmp -s $< $@ || { $(ORFS) vars && mkdir -p $(LOGS) $(REPORTS) && \
+	  FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
+	    ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef ECO_DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log; }
+	cp $< $@
+
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
 	cmp -s $< $@ || $(ORFS) do-finish do-gds
 	cp $< $@
-
-# timing repair on the routed database with extracted parasitics, written beside the flow's results
-ECO_DIR := $(WORK_HOME)/eco
-eco: route
-	$(ORFS) vars
-	mkdir -p $(ECO_DIR)
-	FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
-	  ECO_OUTPUT=$(ECO_DIR)/5_route.odb ECO_SPEF=$(ECO_DIR)/5_route.spef ECO_DRC_REPORT=$(ECO_DIR)/eco_drc.rpt \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
 
 # checks
 check-floorplan: place

@@ -46,15 +46,28 @@ The block is not signed off. The full `signoff run` of the routed design
 
 - slack: hold misses by up to 6.8 ps after extraction, on 2 endpoints at SS
   and 8 at FF. The flow repaired hold to a 10 ps margin with global-route
-  parasitics. The ECO script on the routed database (run r12) brings every
-  endpoint to a 5 ps margin with 21 buffers before routing, but its routing
-  has not been run to the end.
+  parasitics.
 - clocks: half of the 988 registers on port paths are more than 50 ps from
   the mean clock arrival at SS (worst 88.8 ps), and 8 clock pins see 69 ps of
   slew at TT against 60 ps.
 
+Run r13 traced the clock spread to the gated branches, which the tree builder
+placed anywhere from 69 ps early to 131 ps late, about 30 ps a level of depth.
+Its ECO on the routed database took the buffers out below the late frame-set
+gates, delayed the pixel-input gate and split far leaves, then repaired and
+routed the block again. The port registers over the limit fell from 504 to 9
+at SS, but hold still missed by 7.6 ps at FF, 32 clock pins of the knot
+registers rose to 63 ps of slew, and the ECO wrote its database after an
+extraction that had rewritten its wires, so its GDS failed the rule deck and
+the layout comparison. The final database therefore stays that of r10, and
+`make final` does not take the ECO. The write order is fixed in the script
+but not yet run.
+
 The scan shift simulation passes through all eight chains of the final
-database, and the Vt mix is met.
+database, and the Vt mix is met. The Liberty views agree with the flat timing
+within 2 ps at SS and FF, and the LEF matches the pin plan and the die
+(`make liberty-check`, `lef-check` on the views of the ECO database of r13,
+whose ports and pins are those of r10).
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
@@ -91,8 +104,11 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout, and Python 3.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each reruns only when the content of its inputs changes |
-| `make eco` | timing repair of the routed database with extracted parasitics, written to `build/flow/eco/`; not yet part of `final` (run r12) |
+| `make eco` | the timing ECO on the routed database (clock edits at the port registers, setup and hold repair, a full reroute), written as `5_4_eco.odb` beside the flow's results; not taken into `final` (run r13) |
 | `make signoff` | every stage to GDS, the full `signoff run` and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, per-corner Liberty, netlist, SPEF and SDC |
+| `make liberty-check`, `lef-check` | the SS and FF Liberty views against the flat timing of the routed block, and the LEF against the pin plan and the die |
+| `make vt-report` | the Vt mix by unit, with leakage by Vt class at SS and TT |
+| `make idle-power` | power at SS and TT with both clocks running and no input, from a gate-level simulation of the routed netlist |
 
 `build/` holds every result and is never committed.
