@@ -55,6 +55,26 @@ hold uncertainty of every path between the two clocks. Inside the block the
 ``aclk`` tree is balanced to the mean register arrival of ``clk`` within
 20 ps.
 
+.. list-table:: Insertion delay from the clock port to the mean register, run r11
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``aclk`` minus ``clk``
+   * - SS
+     - 537.0 ps
+     - +17.5 ps
+   * - TT
+     - 373.8 ps
+     - +13.9 ps
+   * - FF
+     - 281.5 ps
+     - +9.4 ps
+
+The SoC tree must allow for these delays when it balances the block against
+its neighbours. The port budgets of the block count from the mean register
+arrival, so a budget seen at the port is shifted by the insertion delay.
+
 Resets
 ======
 
@@ -106,7 +126,9 @@ In ``func`` mode ``scan_en`` must be 0 and ``scan_in`` may be tied to 0.
 clock ports carry the 200 MHz test clock. The block has eight chains, from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 shift on ``clk`` and chain 7
 on ``aclk``. The scan ports are timed with 2.0 ns of input and output delay at
-200 MHz.
+200 MHz. Chains 0 to 6 hold 2,235 or 2,236 flops each and chain 7 holds 585.
+Each scan flop has only an inverted output, so chains 0 and 7 deliver their
+pattern inverted at ``scan_out``.
 
 Power and physical data
 =======================
@@ -119,7 +141,13 @@ and the SoC grid must join them from M8 over the whole block, not only at the
 edges. The limit of the block for static IR drop is 3% per rail from these pins,
 18.9 mV at 0.63 V, with 3 mW on each 256x128 macro and 1.5 mW on each 256x64
 macro. The drop of the SoC grid down to the M7 pins adds to it, and the SoC
-budget must leave this share to the block.
+budget must leave this share to the block. The block's own drop is 6.0 mV
+(0.95%) with the sources at the M7 pins, and it draws 100.8 mW on the
+sustained workload at SS, 55.4 mW of it in the macros (run r11).
+
+The macros have typical views only. Their timing carries a 10% derate at
+every corner, and their power and the timing of paths that touch them are
+estimates.
 
 Idle power
 ==========
@@ -198,6 +226,19 @@ annotates less than 98% of the pins. In this run it annotated 99.45%, and all
 tree buffers below the clock gates, whose names the VCD reader does not match.
 They take the zero activity of the gate outputs by propagation.
 
+Timing views
+============
+
+The Liberty views are written with ``write_timing_model`` from the routed
+block, one session a corner, without a port driver. ``make liberty-check``
+holds each port group of the SS and FF views to the flat timing of the same
+ports with a tolerance of 2 ps, and passed on the views of run r13, whose
+ports are those of r10. The views carry no OCV derate, since the model is
+written without one. The SoC timer therefore derates their clock-to-output
+arcs but not their setup and hold arcs, which read about 5% of the path
+optimistic (12 ps on the setup of ``in_valid`` at SS). The SoC must add this
+margin at the block's ports or time the block flat.
+
 Hand-off views
 ==============
 
@@ -222,3 +263,14 @@ Hand-off views
      - Constraints for the ``func`` and ``shift`` modes
    * - Vt mix report
      - Share of SLVT and RVT cells after closure
+
+Checks not run
+==============
+
+The block is not signed off. Hold and the port-register skew of the clock
+tree stand open, with their figures, in the open items of the sign-off
+configuration. The DRC deck ran on 103 of the 512 windows of
+the die, as the sign-off command chooses them, and LVS has no deck for this
+kit, so the layout was traced to the cell pins only. No clean-checkout
+rebuild to GDS has been run with the current scripts.
+
