@@ -66,9 +66,10 @@ Setup and hold are then repaired with margins of 5 and 8 ps on the same extracti
 session takes every net from its guides, so the edits are followed by a full global and detailed route with the
 flow's own settings.
 
-A first trial of the same edits kept the wires of the 76 untouched nets and routed only the changed ones. Detailed
-routing then routed every net over its old wires: its first iteration reported 962,415 markers at 30% of the die
-and had reached 41 GB of memory, and it was stopped.
+A first trial of the same edits destroyed the wires of the 76 changed nets only and kept the rest. Detailed
+routing then assigned tracks to all 443,303 vertical and 310,378 horizontal guide pieces, as for a new route, with
+the old wires still in place. Its first iteration reported 962,415 markers at 30% of the die and had reached 41 GB
+of memory, and it was stopped.
 
 .. code-block:: text
 
