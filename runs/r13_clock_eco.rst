@@ -49,6 +49,24 @@ The 216 input registers of the ingress come 48 to 86 ps early, behind the shallo
 clock pins over the slew limit, and about a hundred near it, are leaves whose wire runs 40 to 75 um to registers
 beside the macros.
 
+The 988 clk registers on port paths, by group, with the port that reaches them (from the port registers that the
+sign-off timing of r11 lists):
+
+================================================  =========  ======================================
+registers                                         count      port
+================================================  =========  ======================================
+frame-set knots (``u_config_shadow``)             528        ``rst_n`` with ``aresetn``
+frame rows, ramp start and slope                  31         ``rst_n`` with ``aresetn``
+pixel input registers (``u_ingress``)             216        ``in_*``
+row, column and frame state of the ingress        about 50   ``rst_n``, ``in_*``
+valid and state bits of the pipeline              about 110  ``rst_n``
+output registers (``u_normalize``)                51         ``out_*``
+================================================  =========  ======================================
+
+The joint power-on reset ``~rst_n & ~aresetn`` reaches 559 registers and 34 gate enables without a register
+between, so a boundary register for it would take more than half of the port registers off the port paths. That
+RTL change was not made in this run.
+
 ECO
 ---
 
