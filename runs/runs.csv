@@ -12,3 +12,4 @@ r10,scan,route,0.000,0.000,0.010,0,0,15874,aa36572,global routes remade with 0.5
 r11,scan,signoff,0.019,,-0.007,,0,15874,aa36572,full sign-off run; all checks pass but slack (hold -6.8 ps SS and -5.5 ps FF) and clocks (port registers 88.8 ps from the mean at SS; clock-pin slew 69 ps at TT); IR drop 0.95%
 r12,scan,eco,0.019,,-0.007,,,,7e80e69+,timing ECO on the routed database: extraction equals sign-off's; 21 hold buffers to a 5 ps margin; 554 nets to route again; stopped in the first routing iteration
 r13,scan,eco,0.005,,-0.008,0,,,5d2af3d,clock edits at the port-register branches with setup and hold repair and a full reroute (1 h 55 min); port registers over 50 ps at SS 504 to 9; hold -7.6 ps at FF; 32 knot clock pins at 63 ps slew at TT; database written after an extraction that rewrote its wires so drc and lvs failed (5d2af3d writes before it); not taken into final
+r14,scan,signoff,0.019,,-0.007,,0,15874,651aa8c,signoff run --release on the final database rebuilt from the r10 route: figures equal r11 (record 16 of 16); failed slack and clocks only; faults 6 of 6 caught; drc and lvs pass

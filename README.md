@@ -63,6 +63,12 @@ the layout comparison. The final database therefore stays that of r10, and
 `make final` does not take the ECO. The write order is fixed in the script
 but not yet run.
 
+A `signoff run --release` on the final database rebuilt from the r10 route
+(run r14, commit 651aa8c) gave the same figures as r11 (`record` passes) and
+failed only on slack and clocks, since a release allows no open item. Its
+`faults` check caught the planted fault of each of the project's own six
+checks.
+
 The scan shift simulation passes through all eight chains of the final
 database, and the Vt mix is met. The Liberty views agree with the flat timing
 within 2 ps at SS and FF, and the LEF matches the pin plan and the die
