@@ -31,7 +31,7 @@ INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/scan_swap.tcl flow/scr
 INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/scan_enable.tcl
 INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_clock.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_extract.tcl flow/scripts/spef_drop_nets.py
 INPUTS_final :=
 
 PREVIOUS_floorplan := synth
@@ -39,7 +39,7 @@ PREVIOUS_place := floorplan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
 PREVIOUS_eco := route
-PREVIOUS_final := route
+PREVIOUS_final := eco
 
 .PHONY: all synth floorplan place cts route final eco ci-flow early check-floorplan clean FORCE
 all: final
@@ -92,19 +92,28 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	cp $< $@
 
 # timing ECO on the routed database
-# It moves the port registers towards the mean clock arrival, splits far leaves and mends setup and hold on freshly
-# extracted parasitics, then routes the block again. Its database is not yet taken into final (run r13).
+# It moves the port registers towards the mean clock arrival, moves registers of far leaves to near ones and mends
+# setup and hold on freshly extracted parasitics, then routes the block again and repairs once more on the new wires.
 LOGS := $(WORK_HOME)/logs/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
+ECO_ENV = FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
+  ECO_ROUTED=$(RESULTS)/5_4_eco_route.odb ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef \
+  ECO_DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	cmp -s $< $@ || { $(ORFS) vars && mkdir -p $(LOGS) $(REPORTS) && \
-	  FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
-	    ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef ECO_DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log; }
+	  $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log; }
 	cp $< $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
-	cmp -s $< $@ || $(ORFS) do-finish do-gds
+# the clock edits alone, with their predicted arrivals, and nothing written but the SPEF
+.PHONY: eco-plan
+eco-plan: route
+	$(ORFS) vars && mkdir -p $(LOGS) $(REPORTS)
+	$(ECO_ENV) ECO_PLAN=1 ECO_SPEF=$(RESULTS)/5_4_eco_plan.spef \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_plan.log
+
+# The finishing steps read the route stage's database, which is the ECO's from here on.
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
+	cmp -s $< $@ || { cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds; }
 	cp $< $@
 
 # checks
