@@ -161,9 +161,25 @@ proc route_detail {} {
 # round 1: clock edits
 # They are planned on the extracted arrivals. The nets that the edits change are estimated from the placement, and
 # every other net keeps its extracted wires during the repair.
+# nets with a driver and no load, which the router refuses (DRT-0222)
+proc one_pin_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+set lone_before [one_pin_nets]
 set before [snapshot]
 remove_fillers
 source $::env(PROJECT_SCRIPTS)/eco_clock.tcl
+set lone_after [one_pin_nets]
+if {[llength $lone_after] > [llength $lone_before]} {
+  fail "the clock edits left nets with one pin: [lrange [lmap name $lone_after { expr {$name in $lone_before ? [continue] : $name} }] 0 9]"
+}
 estimate_parasitics -placement
 set changed_file [file rootname $::env(ECO_SPEF)]_changed.txt
 set kept_spef [file rootname $::env(ECO_SPEF)]_kept.spef

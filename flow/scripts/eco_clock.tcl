@@ -401,6 +401,7 @@ dict for {gate count} $delays {
   }
 }
 set moved 0
+set left_leaves {}
 dict for {net_name items} $moves {
   set target [$block findNet $net_name]
   if {$target eq "NULL"} {
@@ -409,9 +410,39 @@ dict for {net_name items} $moves {
   changed $target
   foreach iterm $items {
     changed [$iterm getNet]
+    set leaf [driver_inst $iterm]
+    if {$leaf ni $left_leaves} {
+      lappend left_leaves $leaf
+    }
     $iterm disconnect
     $iterm connect $target
     incr moved
+  }
+}
+# A leaf left without loads would drive a net with one pin, which the router refuses (DRT-0222). Such a leaf goes,
+# and then a buffer above it that only it loaded.
+proc unloaded {inst} {
+  if {$inst eq "NULL" || ![is_buffer $inst]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  expr {$output ne "NULL" && [sink_count $output] == 0 && [llength [$output getBTerms]] == 0}
+}
+set swept 0
+foreach inst $left_leaves {
+  while {[unloaded $inst]} {
+    set output [[$inst findITerm Y] getNet]
+    set input [[input_iterm $inst] getNet]
+    set above [driver_inst [input_iterm $inst]]
+    changed $input
+    changed $output
+    [input_iterm $inst] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbNet_destroy $output
+    dict unset upsizes [$inst getName]
+    odb::dbInst_destroy $inst
+    incr swept
+    set inst $above
   }
 }
 set upsized 0
@@ -423,4 +454,4 @@ foreach leaf_name [dict keys $upsizes] {
   }
 }
 puts "eco_clock: [llength $removals] buffers taken out, [dict size $retaps] gates clocked earlier, $resized gates sized up,\
- [dict size $delays] gates delayed, $moved registers moved to [dict size $moves] nets, $upsized leaves sized up"
+ [dict size $delays] gates delayed, $moved registers moved to [dict size $moves] nets, $swept buffers without loads taken out, $upsized leaves sized up"
