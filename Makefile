@@ -156,7 +156,7 @@ clock-report: final
 	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FLOW_VARS=$(OBJECTS)/vars.tcl \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/clock_report.tcl
 
-signoff: final views
+signoff: final views vt-report
 	mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(NUM_CORES) | tee build/signoff/$(DESIGN).log || true
 	$(MAKE) four-state scan-shift vt-mix clock-report liberty-check lef-check
@@ -209,7 +209,10 @@ vt-report: final
 	mkdir -p $(VIEWS)
 	LEAKAGE_CORNERS='SS TT' LEAKAGE_LIBS_SS='$(call view_libs,SS)' LEAKAGE_LIBS_TT='$(call view_libs,TT)' \
 	  DATABASE=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/vt_mix.tcl \
-	  | tee $(VIEWS)/$(DESIGN)_vt_mix.rpt
+	  > $(VIEWS)/$(DESIGN)_vt_mix.log
+	grep -E '^(vt_mix:|  )' $(VIEWS)/$(DESIGN)_vt_mix.log | sed 's|$(CURDIR)/||' > $(VIEWS)/$(DESIGN)_vt_mix.rpt
+	cat $(VIEWS)/$(DESIGN)_vt_mix.rpt
+	grep -q '^vt_mix: PASS' $(VIEWS)/$(DESIGN)_vt_mix.rpt
 
 # layout picture for the README
 layout-image: final

@@ -13,3 +13,4 @@ r11,scan,signoff,0.019,,-0.007,,0,15874,aa36572,full sign-off run; all checks pa
 r12,scan,eco,0.019,,-0.007,,,,7e80e69+,timing ECO on the routed database: extraction equals sign-off's; 21 hold buffers to a 5 ps margin; 554 nets to route again; stopped in the first routing iteration
 r13,scan,eco,0.005,,-0.008,0,,,5d2af3d,clock edits at the port-register branches with setup and hold repair and a full reroute (1 h 55 min); port registers over 50 ps at SS 504 to 9; hold -7.6 ps at FF; 32 knot clock pins at 63 ps slew at TT; database written after an extraction that rewrote its wires so drc and lvs failed (5d2af3d writes before it); not taken into final
 r14,scan,signoff,0.019,,-0.007,,0,15874,651aa8c,signoff run --release on the final database rebuilt from the r10 route: figures equal r11 (record 16 of 16); failed slack and clocks only; faults 6 of 6 caught; drc and lvs pass
+r15,scan,eco,0.015,,-0.027,0,0,,4877f41,clock edits with gates sized up and registers moved to near nets of their domain; 262 hold buffers at a 10 ps margin; full reroute (markers 23749 to 0); after the route: port registers over 45 ps at SS 4 (worst +68.3 ps); clock-pin slew at SS up to 174.5 ps on a moved read_pending flop; hold -27.4 ps at FF before a second round of 69 hold buffers

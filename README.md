@@ -53,15 +53,23 @@ The block is not signed off. The full `signoff run` of the routed design
 
 Run r13 traced the clock spread to the gated branches, which the tree builder
 placed anywhere from 69 ps early to 131 ps late, about 30 ps a level of depth.
-Its ECO on the routed database took the buffers out below the late frame-set
-gates, delayed the pixel-input gate and split far leaves, then repaired and
-routed the block again. The port registers over the limit fell from 504 to 9
-at SS, but hold still missed by 7.6 ps at FF, 32 clock pins of the knot
-registers rose to 63 ps of slew, and the ECO wrote its database after an
-extraction that had rewritten its wires, so its GDS failed the rule deck and
-the layout comparison. The final database therefore stays that of r10, and
-`make final` does not take the ECO. The write order is fixed in the script
-but not yet run.
+Its ECO on the routed database moved the port registers towards the mean but
+split far leaves the wrong way, missed hold after its reroute, and wrote its
+database after an extraction that had rewritten its wires.
+
+Run r15 is the ECO as `make final` now takes it (`flow/scripts/eco.tcl`,
+`eco_clock.tcl`). It keeps the branch edits of r13, sizes up the gates that
+lose their buffers, moves registers of far or off-mean leaves to a near net
+of their own clock domain instead of splitting leaves, repairs with a 10 ps
+hold margin, routes the block again in full, extracts a written copy in a
+session of its own, and repairs once more on the routed wires, routing only
+the changed nets. Its plan predicted every port register within 42 ps of the
+mean at SS. After the full route, 4 port registers were still over 45 ps at
+SS (worst +68.3 ps), the moved registers had raised the clock-pin slew on a
+few nets (174.5 ps at SS on one `read_pending` flop that the router joined
+73 um from its driver), and hold missed by 27.4 ps at FF before the second
+round. See `runs/r15_eco.rst` for the figures and the state of its second
+round.
 
 A `signoff run --release` on the final database rebuilt from the r10 route
 (run r14, commit 651aa8c) gave the same figures as r11 (`record` passes) and
@@ -110,7 +118,8 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout, and Python 3.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each reruns only when the content of its inputs changes |
-| `make eco` | the timing ECO on the routed database (clock edits at the port registers, setup and hold repair, a full reroute), written as `5_4_eco.odb` beside the flow's results; not taken into `final` (run r13) |
+| `make eco` | the timing ECO on the routed database (clock edits at the port registers and far leaves, setup and hold repair, a full reroute and a second repair on the routed wires), written as `5_4_eco.odb`; `final` takes it (run r15) |
+| `make eco-plan` | the ECO's clock edits alone, with their predicted arrivals and slews; writes no database |
 | `make signoff` | every stage to GDS, the full `signoff run` and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, per-corner Liberty, netlist, SPEF and SDC |
 | `make liberty-check`, `lef-check` | the SS and FF Liberty views against the flat timing of the routed block, and the LEF against the pin plan and the die |
