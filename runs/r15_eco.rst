@@ -117,9 +117,30 @@ Second round
 
 The detailed router, called again in the same session, kept the wires of the other nets: its first iteration
 found no marker in the first fifth of the die and 3,044 at its end, where a full route had 23,749. It still visits
-the whole die in each iteration, about 25 minutes for the first and more than 30 for the second at 14 threads.
-This record was written while that route ran; its result, the final database and the sign-off run of it are not
-in this record.
+the whole die in its first iterations: 3,044, 144 and then none, 1 h 14 min at 14 threads in all (the full route
+took about 1 h 45 min). The extracted copy of the final ECO database gave:
+
+.. code-block:: text
+
+   eco: after the ECO, worst setup 14.8 ps, worst hold 0.4 ps
+   eco: after the ECO, slow clk mean 538.4 ps, port registers worst +68.3 ps, 4 over 45 ps
+   eco: after the ECO, fast clk mean 282.5 ps, port registers worst +46.5 ps, 1 over 45 ps
+   eco: after the ECO, clock-pin slew at SS worst 174.9 ps, 61 pins over 60 ps
+
+=========================================  ==============  ===============  ===============
+figure (flow extraction)                   r11             r13              r15
+=========================================  ==============  ===============  ===============
+worst setup                                +19.2 ps        +5.2 ps          +14.8 ps
+worst hold                                 -6.8 ps         -7.6 ps          +0.4 ps
+port registers over 45 ps, SS              518             12               4
+worst port register, SS                    +88.8 ps        +77.8 ps         +68.3 ps
+clock-pin slew at SS, pins over 60 ps      106             not counted      61
+worst clock-pin slew at SS                 76.5 ps         not counted      174.9 ps
+hold buffers added                                         1,197            331
+=========================================  ==============  ===============  ===============
+
+Hold now meets on this extraction, with 331 hold buffers instead of r13's 1,197. The moved registers that failed
+stay as the route left them.
 
 Next
 ----

@@ -8,7 +8,7 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed GDS of run r10: the ten macros in one row along
+The picture shows the routed GDS of the ECO of run r15: the ten macros in one row along
 the north edge (the reference pair, the three alternate pairs, then the
 distance buffer's column), with the datapath below them from the input pins on
 the west edge to the output pins on the east edge.
