@@ -14,3 +14,4 @@ r12,scan,eco,0.019,,-0.007,,,,7e80e69+,timing ECO on the routed database: extrac
 r13,scan,eco,0.005,,-0.008,0,,,5d2af3d,clock edits at the port-register branches with setup and hold repair and a full reroute (1 h 55 min); port registers over 50 ps at SS 504 to 9; hold -7.6 ps at FF; 32 knot clock pins at 63 ps slew at TT; database written after an extraction that rewrote its wires so drc and lvs failed (5d2af3d writes before it); not taken into final
 r14,scan,signoff,0.019,,-0.007,,0,15874,651aa8c,signoff run --release on the final database rebuilt from the r10 route: figures equal r11 (record 16 of 16); failed slack and clocks only; faults 6 of 6 caught; drc and lvs pass
 r15,scan,eco,0.015,,-0.027,0,0,,4877f41,clock edits with gates sized up and registers moved to near nets of their domain; 262 hold buffers at a 10 ps margin; full reroute (markers 23749 to 0); after the route: port registers over 45 ps at SS 4 (worst +68.3 ps); clock-pin slew at SS up to 174.5 ps on a moved read_pending flop; hold -27.4 ps at FF before a second round of 69 hold buffers
+r16,scan,signoff,0.015,,0.0004,,0,16059,e473b14,full signoff run --record on the r15 ECO database: every check passes but clocks (2 of 988 port registers over 50 ps at SS and 2 at TT; 19 clock pins over 60 ps of slew at TT; worst 169.0 ps) and slack only for its pending row; hold +0.43 ps; drc and lvs pass; own checks pass

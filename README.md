@@ -16,14 +16,15 @@ the west edge to the output pins on the east edge.
 ## Targets and results
 
 Figures are from the runs named beside them (records in `runs/`) at the
-commits given there. Run r11 is the full `signoff run` of the routed design at
-commit aa36572. SS is 0.63 V and 100 C, FF the fast corner.
+commits given there. Run r16 is the full `signoff run --record` of the routed
+and ECO-repaired design of run r15 at commit e473b14; run r11 was that of the
+r10 route before the ECO. SS is 0.63 V and 100 C, FF the fast corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with 5% OCV | setup met at every corner with extracted wires (worst +19.2 ps at SS); hold misses by up to 6.8 ps at SS on 2 endpoints and 5.5 ps at FF on 8 | r11 |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met at every corner with extracted wires: worst setup +14.8 ps, worst hold +0.4 ps (`slack` passes) | r16 |
 | AXI4-Lite clock | 500 MHz, `clk` divided by two | aclk mean arrival 17.5 ps after clk's at SS, 13.9 at TT and 9.4 at FF; every aclk endpoint meets hold by 11.5 ps or more | r11 |
-| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | port registers up to 88.8 ps from the mean at SS (504 of 988 over); slew 69 ps at TT on 8 pins | r11 |
+| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | port registers up to 68.3 ps from the mean at SS (2 of 988 over, 504 in r11) and 55.6 ps at TT (2 over); slew over 60 ps at TT on 19 pins, worst 169.0 ps; clk skew 230.6 ps at SS | r16, clock report |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between clk and aclk | r11 (sdc passes) |
 | Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`) | r11, bench `workload` |
 | Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | r11, bench `workload` |
@@ -32,24 +33,23 @@ commit aa36572. SS is 0.63 V and 100 C, FF the fast corner.
 | Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker | r10, r11 |
 | Static IR drop | 3% per rail | 6.0 mV (0.95%), fed at the M7 pins | r11 |
-| Power | no target | 100.8 mW on the workload at SS, 55.4 mW of it in the macros (estimate, typical macro views) | r11 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 0.5% SLVT, 15.8% LVT, 83.7% RVT of 113,980 logic cells (`make vt-mix` on the final database) | r10 |
+| Power | no target | 101.1 mW on the workload at SS (estimate, typical macro views) | r16 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 0.5% SLVT, 15.4% LVT, 84.0% RVT (`make vt-mix` on the final database) | r15 |
 | Size | about 50,000 cells | 93,929 cells after synthesis (ALTERNATES = 3), 113,980 logic cells routed | r11 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | r11 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r11 |
 
 ## Status
 
-The block is not signed off. The full `signoff run` of the routed design
-(run r11) ends in SIGNOFF OPEN: every check passes except two, which stand in
-`signoff/pending`:
-
-- slack: hold misses by up to 6.8 ps after extraction, on 2 endpoints at SS
-  and 8 at FF. The flow repaired hold to a 10 ps margin with global-route
-  parasitics.
-- clocks: half of the 988 registers on port paths are more than 50 ps from
-  the mean clock arrival at SS (worst 88.8 ps), and 8 clock pins see 69 ps of
-  slew at TT against 60 ps.
+The block is not signed off. The full `signoff run --record` of the
+ECO-repaired design (run r16, commit e473b14) passes every check but one,
+`clocks`, which stands in `signoff/pending`: 2 of the 988 registers on port
+paths lie more than 50 ps from the mean clock arrival at SS and TT (worst
+68.3 ps), and 19 clock pins see more than 60 ps of slew at TT (worst
+169.0 ps). Its `slack` check passed on every item and failed only because
+its pending row was still listed; the row is gone since commit 48189c2. The
+run before the ECO (r11) missed hold by 6.8 ps and had 504 port registers
+over the limit.
 
 Run r13 traced the clock spread to the gated branches, which the tree builder
 placed anywhere from 69 ps early to 131 ps late, about 30 ps a level of depth.
@@ -77,11 +77,10 @@ failed only on slack and clocks, since a release allows no open item. Its
 `faults` check caught the planted fault of each of the project's own six
 checks.
 
-The scan shift simulation passes through all eight chains of the final
+The scan shift simulation passes through all eight chains of the r15 final
 database, and the Vt mix is met. The Liberty views agree with the flat timing
 within 2 ps at SS and FF, and the LEF matches the pin plan and the die
-(`make liberty-check`, `lef-check` on the views of the ECO database of r13,
-whose ports and pins are those of r10).
+(`make liberty-check`, `lef-check` on the views of the r15 final database).
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
