@@ -32,6 +32,7 @@ INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/
 INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl
 INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_extract.tcl flow/scripts/spef_drop_nets.py
+INPUTS_trim := flow/scripts/trim.tcl flow/scripts/eco_extract.tcl flow/scripts/spef_drop_nets.py
 INPUTS_final :=
 
 PREVIOUS_floorplan := synth
@@ -39,9 +40,10 @@ PREVIOUS_place := floorplan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
 PREVIOUS_eco := route
-PREVIOUS_final := eco
+PREVIOUS_trim := eco
+PREVIOUS_final := trim
 
-.PHONY: all synth floorplan place cts route final eco ci-flow early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final eco trim ci-flow early check-floorplan clean FORCE
 all: final
 
 synth: $(STAMPS)/synth.done
@@ -50,6 +52,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+trim: $(STAMPS)/trim.done
 final: $(STAMPS)/final.done
 
 ci-flow: place check-floorplan early
@@ -111,9 +114,27 @@ eco-plan: route
 	$(ECO_ENV) ECO_PLAN=1 ECO_SPEF=$(RESULTS)/5_4_eco_plan.spef \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_plan.log
 
-# The finishing steps read the route stage's database, which is the ECO's from here on.
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
-	cmp -s $< $@ || { cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds; }
+# clock trim on the ECO's routed database
+# It moves registers that crowd a leaf or hang on a net above the leaves to a near leaf of their domain, gives a
+# far port register a leaf of its own, repairs on the extracted wires and routes the changed nets again.
+TRIM_ENV = FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) TRIM_INPUT=$(RESULTS)/5_4_eco.odb \
+  TRIM_INPUT_SPEF=$(RESULTS)/5_4_eco.spef TRIM_OUTPUT=$(RESULTS)/5_5_trim.odb TRIM_SPEF=$(RESULTS)/5_5_trim.spef \
+  TRIM_DRC_REPORT=$(REPORTS)/5_5_trim_drc.rpt
+$(STAMPS)/trim.done: $(STAMPS)/trim.key $(STAMPS)/eco.done
+	cmp -s $< $@ || { $(ORFS) vars && mkdir -p $(LOGS) $(REPORTS) && \
+	  $(TRIM_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim.log; }
+	cp $< $@
+
+# the trim's clock edits alone, with their predictions, and nothing written but the SPEF
+.PHONY: trim-plan
+trim-plan: eco
+	$(ORFS) vars && mkdir -p $(LOGS) $(REPORTS)
+	$(TRIM_ENV) TRIM_PLAN=1 TRIM_SPEF=$(RESULTS)/5_5_trim_plan.spef \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim_plan.log
+
+# The finishing steps read the route stage's database, which is the trim's from here on.
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/trim.done
+	cmp -s $< $@ || { cp $(RESULTS)/5_5_trim.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds; }
 	cp $< $@
 
 # checks
