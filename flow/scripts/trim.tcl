@@ -2,9 +2,9 @@
 # The ECO (eco.tcl) left two faults that the sign-off clock check shows (run r16): registers that it moved for
 # slew crowded other leaves to 16-18 flops with sinks up to 72 um from their driver, and registers that it hung on
 # nets above the leaves were joined by the router far from the driver. This stage moves such registers to a leaf
-# of their own clock domain whose driver is near them, gives a port register that lies far from the mean a leaf
-# buffer of its own where no leaf is near, repairs setup and hold on the extracted wires of every other net, and
-# routes the changed nets again.
+# of their own clock domain whose driver is near them, gives a register with no such leaf a leaf buffer of its own,
+# and late registers below a long, heavily loaded net a branch from the net above it. It then repairs setup and
+# hold on the extracted wires of every other net and routes the block again.
 proc fail {message} {
   puts "trim: FAIL $message"
   exit 1
@@ -320,8 +320,8 @@ foreach pin [all_registers -clock_pins] {
 # own leaves
 # A register with no leaf in reach gets a buffer beside it, fed from a net above the leaves of its domain: for a
 # port register the one whose predicted arrival there, with the buffer's delay, lies nearest the mean, and for any
-# other the one that keeps its arrival. The prediction starts from the extracted arrival at the net's pin nearest
-# to the register, since the router has to reach that pin anyway, and adds 0.35 ps per um from there. The buffer's
+# other the one nearest its arrival, within 30 ps. The prediction starts from the extracted arrival at the net's
+# pin nearest to the register, since the router has to reach that pin anyway, and adds 0.35 ps per um from there. The buffer's
 # delay allows for the slow edge at the far end of a long net (175 ps at g_alt[0] in run r16). Registers of one
 # source within 30 um share a buffer, up to four.
 set own_cell BUFx4_ASAP7_75t_R
@@ -373,7 +373,7 @@ foreach item $own_leaves {
       if {abs($pred_slow) > $own_window || abs($pred_fast) > $own_window} continue
       set cost [expr {abs($pred_slow) + abs($pred_fast) + 0.2 * $gap}]
     } else {
-      if {abs($pred_slow - $slow) > 20.0} continue
+      if {abs($pred_slow - $slow) > 30.0} continue
       set cost [expr {abs($pred_slow - $slow) + 0.2 * $gap}]
     }
     if {$cost < $best_cost} {
