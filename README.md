@@ -117,8 +117,10 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout, and Python 3.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each reruns only when the content of its inputs changes |
-| `make eco` | the timing ECO on the routed database (clock edits at the port registers and far leaves, setup and hold repair, a full reroute and a second repair on the routed wires), written as `5_4_eco.odb`; `final` takes it (run r15) |
+| `make eco` | the timing ECO on the routed database (clock edits at the port registers and far leaves, setup and hold repair, a full reroute and a second repair on the routed wires), written as `5_4_eco.odb` (run r15) |
 | `make eco-plan` | the ECO's clock edits alone, with their predicted arrivals and slews; writes no database |
+| `make trim` | the clock trim on the ECO's routed database (registers off crowded leaves and long nets, a branch for the late `read_pending` registers, setup and hold repair, a route from the guides and a second repair on the routed wires), written as `5_5_trim.odb`; `final` takes it (run r17) |
+| `make trim-plan` | the trim's clock edits alone, with their predictions; writes no database |
 | `make signoff` | every stage to GDS, the full `signoff run` and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, per-corner Liberty, netlist, SPEF and SDC |
 | `make liberty-check`, `lef-check` | the SS and FF Liberty views against the flat timing of the routed block, and the LEF against the pin plan and the die |
