@@ -69,3 +69,42 @@ routed copy showed a hold miss, so the second round ran.
    trim: after the route, slow clk mean 538.9 ps, port registers worst -48.1 ps, 4 over 45 ps
    trim: after the route, clock-pin slew at SS worst 64.4 ps, 0 pins over 66 ps
    [INFO RSZ-0032] Inserted 22 hold buffers.
+
+The second round routed only the changed nets, in the same session (1 h 27 min, markers 279 after the first
+iteration and 0 after the sixth).
+
+.. code-block:: text
+
+   trim: after the second round, worst setup 15.8 ps, worst hold 4.1 ps
+   trim: after the second round, slow clk mean 538.8 ps, port registers worst -48.0 ps, 4 over 45 ps
+   trim: after the second round, fast clk mean 282.7 ps, port registers worst -27.3 ps, 0 over 45 ps
+   trim: after the second round, clock-pin slew at SS worst 64.4 ps, 0 pins over 66 ps
+
+Results
+-------
+
+The figures are the flow's own extraction of each database, which equalled sign-off's in run r12.
+
+============================================  ===============  ===============
+figure                                        r15 final        r17 final
+============================================  ===============  ===============
+worst setup                                   +14.8 ps         +15.8 ps
+worst hold                                    +0.4 ps          +4.1 ps
+port registers, worst offset at SS            +68.3 ps         -48.0 ps
+port registers over 45 ps at SS               4                4
+clock-pin slew at SS, worst                   174.9 ps         64.4 ps
+clock-pin slew over 66 ps at SS               35               0
+hold buffers added                            331              75
+============================================  ===============  ===============
+
+The four port registers between 45 and 50 ps at SS are early, among them two ``carry_stage2`` registers of the
+accumulator at -48 ps, which the trim left as they were because no source near them clocks them later within its
+window. They are inside the specification's 50 ps.
+
+Not done
+--------
+
+- The trim repeats the reporting, legalizing, routing and extraction procedures of ``eco.tcl``. They stay apart
+  because the ECO stage's key hashes its scripts, and a shared file would run the ECO again (2 h 45 min).
+- The routing of the new branch and leaves was not predicted better than by the placement estimate. The figures
+  above are from the routed wires.

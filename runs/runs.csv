@@ -15,3 +15,5 @@ r13,scan,eco,0.005,,-0.008,0,,,5d2af3d,clock edits at the port-register branches
 r14,scan,signoff,0.019,,-0.007,,0,15874,651aa8c,signoff run --release on the final database rebuilt from the r10 route: figures equal r11 (record 16 of 16); failed slack and clocks only; faults 6 of 6 caught; drc and lvs pass
 r15,scan,eco,0.015,,-0.027,0,0,,4877f41,clock edits with gates sized up and registers moved to near nets of their domain; 262 hold buffers at a 10 ps margin; full reroute (markers 23749 to 0); after the route: port registers over 45 ps at SS 4 (worst +68.3 ps); clock-pin slew at SS up to 174.5 ps on a moved read_pending flop; hold -27.4 ps at FF before a second round of 69 hold buffers
 r16,scan,signoff,0.015,,0.0004,,0,16059,e473b14,full signoff run --record on the r15 ECO database: every check passes but clocks (2 of 988 port registers over 50 ps at SS and 2 at TT; 19 clock pins over 60 ps of slew at TT; worst 169.0 ps) and slack only for its pending row; hold +0.43 ps; drc and lvs pass; own checks pass
+r17,scan,trim,0.0158,,0.0041,0,0,,e677c55,clock trim on the r15 ECO database: 12 registers to near leaves; 12 own leaf buffers or branches (the four late read_pending registers on a branch from above the macro-row clock net); 53 hold buffers; route from the guides (markers 24030 to 0 in 1 h 51 min); second round 22 hold buffers (279 to 0); port registers worst -48.0 ps at SS; clock-pin slew at SS 64.4 ps
+r18,scan,signoff,0.0158,,0.0041,,0,16107,e677c55,full signoff run --record on the r17 trim database: SIGNOFF PASS with every check; port registers at most 48.0 ps from the mean at SS (0 of 988 over); clock-pin slew at most 58.3 ps at TT; hold +4.1 ps; power 101.2 mW; drc and lvs pass

@@ -72,6 +72,19 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word aligned and at most 16 bits wide, so address bits 1:0 and the upper write half are not used"
 
+# hand-off views under views/, each equal to the one built from the final database
+[[rebuilt]]
+committed = "views/sucrose_mfnr.lef"
+built = "build/views/sucrose_mfnr.lef"
+
+[[rebuilt]]
+committed = "views/sucrose_mfnr_*.lib"
+built = "build/views/sucrose_mfnr_*.lib"
+
+[[rebuilt]]
+committed = "views/sucrose_mfnr_vt_mix.rpt"
+built = "build/views/sucrose_mfnr_vt_mix.rpt"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -8,23 +8,25 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed GDS of the ECO of run r15: the ten macros in one row along
-the north edge (the reference pair, the three alternate pairs, then the
-distance buffer's column), with the datapath below them from the input pins on
-the west edge to the output pins on the east edge.
+The picture shows the routed GDS of the final database (the clock trim of run
+r17 on the ECO of run r15). The ten macros stand in one row along the north
+edge (the reference pair, the three alternate pairs, then the distance
+buffer's column), with the datapath below them from the input pins on the
+west edge to the output pins on the east edge.
 
 ## Targets and results
 
 Figures are from the runs named beside them (records in `runs/`) at the
-commits given there. Run r16 is the full `signoff run --record` of the routed
-and ECO-repaired design of run r15 at commit e473b14; run r11 was that of the
-r10 route before the ECO. SS is 0.63 V and 100 C, FF the fast corner.
+commits given there. Run r18 is the full `signoff run --record` of the final
+database (the clock trim of run r17 on the ECO of run r15) at commit e677c55;
+run r11 was that of the r10 route before the ECO. SS is 0.63 V and 100 C, FF
+the fast corner.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met at every corner with extracted wires: worst setup +14.8 ps, worst hold +0.4 ps (`slack` passes) | r16 |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met at every corner with extracted wires: worst setup +15.8 ps, worst hold +4.1 ps (`slack` passes) | r18 |
 | AXI4-Lite clock | 500 MHz, `clk` divided by two | aclk mean arrival 17.5 ps after clk's at SS, 13.9 at TT and 9.4 at FF; every aclk endpoint meets hold by 11.5 ps or more | r11 |
-| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | port registers up to 68.3 ps from the mean at SS (2 of 988 over, 504 in r11) and 55.6 ps at TT (2 over); slew over 60 ps at TT on 19 pins, worst 169.0 ps; clk skew 230.6 ps at SS | r16, clock report |
+| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | port registers at most 48.0 ps from the mean at SS, 35.2 at TT and 27.3 at FF (0 of 988 over, 504 in r11); clock-pin slew at most 58.3 ps at TT; clk skew 230.4 ps at SS and 113.0 at FF; aclk mean 14.6 ps after clk's at SS and 7.6 at FF (`clocks` passes) | r18, clock report |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between clk and aclk | r11 (sdc passes) |
 | Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`) | r11, bench `workload` |
 | Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | r11, bench `workload` |
@@ -33,54 +35,43 @@ r10 route before the ECO. SS is 0.63 V and 100 C, FF the fast corner.
 | Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side | floorplan check |
 | Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker | r10, r11 |
 | Static IR drop | 3% per rail | 6.0 mV (0.95%), fed at the M7 pins | r11 |
-| Power | no target | 101.1 mW on the workload at SS (estimate, typical macro views) | r16 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 0.5% SLVT, 15.4% LVT, 84.0% RVT (`make vt-mix` on the final database) | r15 |
+| Power | no target | 101.2 mW on the workload at SS (estimate, typical macro views) | r18 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 0.5% SLVT, 15.4% LVT, 84.1% RVT (`make vt-report` on the final database) | r17 |
 | Size | about 50,000 cells | 93,929 cells after synthesis (ALTERNATES = 3), 113,980 logic cells routed | r11 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | r11 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r11 |
 
 ## Status
 
-The block is not signed off. The full `signoff run --record` of the
-ECO-repaired design (run r16, commit e473b14) passes every check but one,
-`clocks`, which stands in `signoff/pending`: 2 of the 988 registers on port
-paths lie more than 50 ps from the mean clock arrival at SS and TT (worst
-68.3 ps), and 19 clock pins see more than 60 ps of slew at TT (worst
-169.0 ps). Its `slack` check passed on every item and failed only because
-its pending row was still listed; the row is gone since commit 48189c2. The
-run before the ECO (r11) missed hold by 6.8 ps and had 504 port registers
-over the limit.
+The routed block is signed off at 1.0 GHz. The full `signoff run --record`
+of the final database (run r18, scripts of commit e677c55) ends in SIGNOFF
+PASS with every check, and `runs/signoff.csv` holds its figures. Its worst
+setup slack is +15.8 ps and its worst hold slack +4.1 ps. No register on a
+port path lies more than 48.0 ps from the mean clock arrival, and no clock pin
+sees more than 58.3 ps of slew at TT. Nothing stands in `signoff/pending`.
 
-Run r13 traced the clock spread to the gated branches, which the tree builder
-placed anywhere from 69 ps early to 131 ps late, about 30 ps a level of depth.
-Its ECO on the routed database moved the port registers towards the mean but
-split far leaves the wrong way, missed hold after its reroute, and wrote its
-database after an extraction that had rewritten its wires.
+The final database is the clock trim of run r17 (`flow/scripts/trim.tcl`) on
+the ECO of run r15 (`flow/scripts/eco.tcl`), and `make final` runs both after
+the route. The ECO moved the port registers towards the mean, but registers
+that it moved for slew crowded two quad-delay leaves to 16 to 18 flops, and
+three `read_pending` registers hung on the net that feeds the line-buffer
+macros' clock buffers along the macro row. That net's far end arrived 59 ps
+after its driver with 197 ps of slew at SS (run r16). The trim moves such
+registers to a leaf whose driver is near them or gives them a leaf buffer of
+their own, and gives the four late `read_pending` registers a branch from the
+net above. It then repairs setup and hold, routes the block from its guides
+and repairs once more on the routed wires (`runs/r17_trim.rst`).
 
-Run r15 is the ECO as `make final` now takes it (`flow/scripts/eco.tcl`,
-`eco_clock.tcl`). It keeps the branch edits of r13, sizes up the gates that
-lose their buffers, moves registers of far or off-mean leaves to a near net
-of their own clock domain instead of splitting leaves, repairs with a 10 ps
-hold margin, routes the block again in full, extracts a written copy in a
-session of its own, and repairs once more on the routed wires, routing only
-the changed nets. Its plan predicted every port register within 42 ps of the
-mean at SS. After the full route, 4 port registers were still over 45 ps at
-SS (worst +68.3 ps), the moved registers had raised the clock-pin slew on a
-few nets (174.5 ps at SS on one `read_pending` flop that the router joined
-73 um from its driver), and hold missed by 27.4 ps at FF before the second
-round. See `runs/r15_eco.rst` for the figures and the state of its second
-round.
+The release is not made. No clean-checkout `make signoff` has been run with
+the current scripts, so `signoff run --release` and the 1.0 tag wait for it.
+The hand-off views of the r17 final database are committed in `views/` (LEF,
+Liberty at SS, TT and FF, and the Vt mix report) and listed as `[[rebuilt]]`.
+They were listed after run r18, and `signoff run --only rebuilt` then passed
+on them (5 of 5 items), so r18 itself did not compare them.
 
-A `signoff run --release` on the final database rebuilt from the r10 route
-(run r14, commit 651aa8c) gave the same figures as r11 (`record` passes) and
-failed only on slack and clocks, since a release allows no open item. Its
-`faults` check caught the planted fault of each of the project's own six
-checks.
-
-The scan shift simulation passes through all eight chains of the r15 final
-database, and the Vt mix is met. The Liberty views agree with the flat timing
-within 2 ps at SS and FF, and the LEF matches the pin plan and the die
-(`make liberty-check`, `lef-check` on the views of the r15 final database).
+The clock report, layout picture and views ran on the r17 final database. The
+other project checks (scan shift, Vt mix, Liberty and LEF checks, four-state)
+passed on the r15 final database and were started on r17's after sign-off.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
