@@ -69,9 +69,10 @@ Liberty at SS, TT and FF, and the Vt mix report) and listed as `[[rebuilt]]`.
 They were listed after run r18, and `signoff run --only rebuilt` then passed
 on them (5 of 5 items), so r18 itself did not compare them.
 
-The clock report, layout picture and views ran on the r17 final database. The
-other project checks (scan shift, Vt mix, Liberty and LEF checks, four-state)
-passed on the r15 final database and were started on r17's after sign-off.
+On the r17 final database the clock report, the Vt mix, the Liberty check
+(views against flat timing at SS and FF) and the LEF check pass. The scan
+shift simulation passed through all eight chains of the r15 final database and
+was still running on r17's when this was written.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
