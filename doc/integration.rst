@@ -55,21 +55,30 @@ hold uncertainty of every path between the two clocks. Inside the block the
 ``aclk`` tree is balanced to the mean register arrival of ``clk`` within
 20 ps.
 
-.. list-table:: Insertion delay from the clock port to the mean register, run r11
+.. list-table:: Insertion delay from the clock port to the mean register of the final database
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``aclk`` minus ``clk``
+     - Source
    * - SS
-     - 537.0 ps
-     - +17.5 ps
+     - 538.8 ps
+     - +14.6 ps
+     - clock report (``make clock-report``) on the final database of run r17
    * - TT
-     - 373.8 ps
-     - +13.9 ps
+     - 375.2 ps
+     - not measured
+     - ``clk`` from the clock check of the sign-off run r18; the clock report
+       covers the two corners of the flow only
    * - FF
-     - 281.5 ps
-     - +9.4 ps
+     - 282.7 ps
+     - +7.6 ps
+     - clock report on the final database of run r17
+
+The database before the ECO (run r11) read 537.0, 373.8 and 281.5 ps for
+``clk`` and +17.5, +13.9 and +9.4 ps for ``aclk`` minus ``clk`` at SS, TT and
+FF.
 
 The SoC tree must allow for these delays when it balances the block against
 its neighbours. The port budgets of the block count from the mean register
@@ -142,8 +151,9 @@ edges. The limit of the block for static IR drop is 3% per rail from these pins,
 18.9 mV at 0.63 V, with 3 mW on each 256x128 macro and 1.5 mW on each 256x64
 macro. The drop of the SoC grid down to the M7 pins adds to it, and the SoC
 budget must leave this share to the block. The block's own drop is 6.0 mV
-(0.95%) with the sources at the M7 pins, and it draws 100.8 mW on the
-sustained workload at SS, 55.4 mW of it in the macros (run r11).
+(0.95%) with the sources at the M7 pins (run r11; the grid and the macros
+did not change after it). The final database draws 101.2 mW on the sustained
+workload at SS (run r18). Run r11 read 100.8 mW, 55.4 mW of it in the macros.
 
 The macros have typical views only. Their timing carries a 10% derate at
 every corner, and their power and the timing of paths that touch them are
@@ -232,8 +242,8 @@ Timing views
 The Liberty views are written with ``write_timing_model`` from the routed
 block, one session a corner, without a port driver. ``make liberty-check``
 holds each port group of the SS and FF views to the flat timing of the same
-ports with a tolerance of 2 ps, and passed on the views of run r13, whose
-ports are those of r10. The views carry no OCV derate, since the model is
+ports with a tolerance of 2 ps, and passed on the views of the final database
+of run r17, which are the views committed with the block. The views carry no OCV derate, since the model is
 written without one. The SoC timer therefore derates their clock-to-output
 arcs but not their setup and hold arcs, which read about 5% of the path
 optimistic (12 ps on the setup of ``in_valid`` at SS). The SoC must add this
@@ -262,15 +272,24 @@ Hand-off views
    * - SDC
      - Constraints for the ``func`` and ``shift`` modes
    * - Vt mix report
-     - Share of SLVT and RVT cells after closure
+     - Cells and share of SLVT, LVT and RVT over the block and by unit, and
+       leakage by Vt class at SS and TT
 
 Checks not run
 ==============
 
-The block is not signed off. Hold and the port-register skew of the clock
-tree stand open, with their figures, in the open items of the sign-off
-configuration. The DRC deck ran on 103 of the 512 windows of
-the die, as the sign-off command chooses them, and LVS has no deck for this
-kit, so the layout was traced to the cell pins only. No clean-checkout
-rebuild to GDS has been run with the current scripts.
+The final database (run r17) is signed off: the full sign-off run r18 ended
+in SIGNOFF PASS with every check. What that leaves unchecked:
 
+- The DRC deck runs on a sample of windows of the die that the sign-off
+  command chooses (103 of 512 in run r11), not on the whole layout.
+- The kit has no LVS deck, so the layout is traced to the cell pins only.
+- The macro views are typical only, so their timing carries a 10% derate
+  and their power is an estimate.
+- The idle power above comes from the routed database of run r11, before the
+  ECO and the clock trim. It was not measured again on the final database.
+- The aclk minus clk difference at TT was not measured on the final database.
+- No rebuild from a clean checkout to GDS and sign-off has finished with the
+  current scripts. Such a rebuild takes longer than one working session on
+  this machine (the route, the ECO and the clock trim each route the whole
+  block), so the release waits for one that finishes.
