@@ -64,14 +64,16 @@ and repairs once more on the routed wires (`runs/r17_trim.rst`).
 
 The release is not made. A clean-checkout `make signoff` of commit 4d29f6a
 (run r19, `runs/r19_clean_rebuild.rst`) rebuilt synthesis, floorplan,
-placement, the clock tree and the route, each with the figures of the earlier
-runs to the last digit, and went on into the ECO. The whole chain takes about
-ten and a half hours on 14 threads (3 h 5 min to the end of the route, then
-2 h 45 min of ECO, 3 h 45 min of clock trim and about an hour of finishing,
-views and `signoff run`), which is longer than one working session on this
-machine. The stages are keyed by content, so `make signoff` run again in the
-same clone takes up where it stopped; `signoff run --release` and the 1.0 tag
-wait for it to end in SIGNOFF PASS.
+placement, the clock tree and the route, and then the ECO through its route,
+each with the figures of the earlier runs to the last digit, and went on into
+the ECO's second round. The whole chain takes about ten and a half hours on
+14 threads (3 h 5 min to the end of the route, then 2 h 45 min of ECO, 3 h
+45 min of clock trim and about an hour of finishing, views and `signoff run`),
+which is longer than one working session on this machine. The stages are
+keyed by content, so `make signoff` run again in the same clone takes up where
+it stopped; `signoff run --release` and the 1.0 tag wait for it to end in
+SIGNOFF PASS.
+
 The hand-off views of the r17 final database are committed in `views/` (LEF,
 Liberty at SS, TT and FF, and the Vt mix report) and listed as `[[rebuilt]]`.
 They were listed after run r18, and `signoff run --only rebuilt` then passed
