@@ -65,16 +65,18 @@ hold uncertainty of every path between the two clocks. Inside the block the
    * - SS
      - 538.8 ps
      - +14.6 ps
-     - clock report (``make clock-report``) on the final database of run r17
+     - clock report (``make clock-report``) on the final database of run r17,
+       and the clock check of the sign-off run r19 (553.4 ps for ``aclk``)
    * - TT
      - 375.2 ps
-     - not measured
-     - ``clk`` from the clock check of the sign-off run r18; the clock report
-       covers the two corners of the flow only
+     - +11.7 ps
+     - clock check of the sign-off run r19 (386.9 ps for ``aclk``); the
+       clock report covers the two corners of the flow only
    * - FF
      - 282.7 ps
      - +7.6 ps
-     - clock report on the final database of run r17
+     - clock report on the final database of run r17, and the clock check of
+       the sign-off run r19 (290.3 ps for ``aclk``)
 
 The database before the ECO (run r11) read 537.0, 373.8 and 281.5 ps for
 ``clk`` and +17.5, +13.9 and +9.4 ps for ``aclk`` minus ``clk`` at SS, TT and
@@ -182,22 +184,22 @@ clocks, the clock pins of the macros and the leakage of every cell.
      - SLVT
      - Macros
    * - SS, 0.63 V, 100 C
-     - 30.62
-     - 1.527
+     - 30.61
+     - 1.509
      - 0.424
      - 26.90
-     - 1.767
-     - 0.202
+     - 1.773
+     - 0.208
      - 0.213
      - 0.063
      - 1.289
    * - TT, 0.7 V, 25 C
-     - 30.71
-     - 1.939
+     - 30.69
+     - 1.915
      - 0.539
      - 26.90
-     - 1.335
-     - 0.014
+     - 1.336
+     - 0.015
      - 0.021
      - 0.011
      - 1.289
@@ -213,11 +215,14 @@ whether ``ce_in`` is high or not, so the ten macros draw 26.9 mW from their
 free-running clock pins alone. This view is abstract and typical only, so the
 macro figures are estimates and equal at both corners. The leakage of the
 standard cells is 0.48 mW at SS and 0.047 mW at TT. At SS the RVT cells,
-83.7% of the logic cells, leak 0.20 mW, and the other 16.3% leak 0.28 mW.
-The sustained workload draws 100.8 mW at SS for comparison.
+84.1% of the logic cells, leak 0.21 mW, and the other 15.9% leak 0.28 mW.
+The sustained workload draws 101.2 mW at SS for comparison (run r18).
 
 The figures come from the idle-power script (``make idle-power``) on the
-routed database of run r11. The script writes a netlist from the database and
+final database of the clean rebuild r19, whose trim ended with the figures of
+run r17 to the last digit. The
+routed database of run r11, before the ECO and the clock trim, gave 30.62 mW
+at SS and 30.71 mW at TT. The script writes a netlist from the database and
 simulates it in Icarus with the cell models of the kit, renamed for each Vt
 class, as the scan shift check does. Both resets are held for 16 ``clk``
 cycles and released. ``FRAME_ROWS`` is set to 1 with ``UPDATE``, and one row
@@ -231,10 +236,12 @@ extracted with the flow's RCX rules, the functional constraints with
 propagated clocks and the VCD, and reports power. The leakage by Vt class is
 the sum of the leakage of each instance, grouped by the suffix of its cell
 name, and must add up to the reported total. The script fails when the VCD
-annotates less than 98% of the pins. In this run it annotated 99.45%, and all
-154 clock gates were closed in the window. The 2,082 pins left out belong to
-tree buffers below the clock gates, whose names the VCD reader does not match.
-They take the zero activity of the gate outputs by propagation.
+annotates less than 98% of the pins. In run r19 it annotated 99.46% (384,183
+of 386,263 pins), and all 154 clock gates were closed in the window. The
+annotation report of each corner lists the 2,080 pins left out, and every one
+is a pin of a tree buffer below a clock gate, whose escaped name the VCD
+reader does not match. They take the zero activity of the gate outputs by
+propagation.
 
 Timing views
 ============
@@ -278,18 +285,15 @@ Hand-off views
 Checks not run
 ==============
 
-The final database (run r17) is signed off: the full sign-off run r18 ended
-in SIGNOFF PASS with every check. What that leaves unchecked:
+The final database is signed off: the full sign-off run r18 on the database
+of run r17, and the clean rebuild r19 with its own sign-off run, ended in
+SIGNOFF PASS with every check. What that leaves unchecked:
 
 - The DRC deck runs on a sample of windows of the die that the sign-off
-  command chooses (103 of 512 in run r11), not on the whole layout.
+  command chooses (103 of 512 in runs r11 and r19), not on the whole layout.
 - The kit has no LVS deck, so the layout is traced to the cell pins only.
 - The macro views are typical only, so their timing carries a 10% derate
   and their power is an estimate.
-- The idle power above comes from the routed database of run r11, before the
-  ECO and the clock trim. It was not measured again on the final database.
-- The aclk minus clk difference at TT was not measured on the final database.
-- No rebuild from a clean checkout to GDS and sign-off has finished with the
-  current scripts. Such a rebuild takes longer than one working session on
-  this machine (the route, the ECO and the clock trim each route the whole
-  block), so the release waits for one that finishes.
+- The clock report gives ``aclk`` minus ``clk`` at SS and FF only; the TT
+  figure above comes from the sign-off command's clock check, not from the
+  project's own report.

@@ -95,12 +95,18 @@ All figures below come from ``signoff run`` at commit 92f1118.
      - 19 of 20
      - 14 of 20
 
+The sign-off run r19 at commit c59c5c1 (the RTL of commit 8a71ce1, whose
+accumulator change came after 92f1118) drew another set of mutants and caught
+29 of 30 over all modules and 18 of 20 in control logic. Its survivors are
+mutants 12 and 95, which are the two studied below, and mutant 90, which is
+studied after them.
+
 Surviving mutants
 =================
 
-Two mutants survive. Both were studied with a probe copy of the bench that
-traces the line buffers, windows, distances, scores and outputs, and with a
-random bench that compares the outputs of the original and the mutated RTL
+Two mutants survive the draw at 92f1118. Both were studied with a probe
+copy of the bench that traces the line buffers, windows, distances, scores
+and outputs, and with a random bench that compares the outputs of the original and the mutated RTL
 over 305 seeds of short frames with gaps, stray beats and core resets in
 mid-frame, in the flush and while idle. Neither changed an output in any
 cycle, and both follow from the structure below, so no test can catch them.
@@ -134,6 +140,29 @@ cycle, and both follow from the structure below, so no test can catch them.
        mutant runs simulate the flattened netlist, where the wrapper enables
        no longer exist and the macro pins carry only the write. The mutant
        stays listed as a survivor.
+
+Mutant 90 of run r19 holds the reset of the first ``valid`` register of the
+quad delay (``u_quad_delay``, ``rtl/mfnr_delay.sv`` line 31) at 1. That
+delay's ``valid_out`` is unconnected (as in every ``mfnr_delay`` of the top
+level, whose tags carry their own valid bit), so its ``valid`` registers only
+open the clock gates of the next data stage, and a stale token carries stale
+data down the chain ahead of every real beat, where no output reads it.
+
+It was studied with a differential bench in a scratch copy, not kept in the
+repository: the main bench drove the unchanged RTL and a renamed copy with
+this mutation side by side, pulsed the core reset for single ``clk`` cycles
+every N cycles (a quarter of the pulses skipped at random), so that the
+mutation was excited, and compared every
+output of the two copies at every edge (the AXI outputs on their valid
+cycles). Over the ten tests of the bench, eight seeds each and N of 400,
+1,000, 2,500 or 5,000 cycles or no pulses (400 runs, 12,516 pulses,
+15.0 million edges and 533,216 output beats), the two copies were apart at
+the mutated register on 339 edges and no output differed. A control copy
+that inverts the first data stage of the same delay differed on its output
+beats, so the comparison sees a change in that delay. The study is a
+random search, not a proof, but it found no stimulus in which an output
+changes, and the structure above says why. The mutant stays listed as a
+survivor.
 
 Project checks
 ==============
