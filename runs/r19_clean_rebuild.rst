@@ -69,3 +69,56 @@ round 1 h 22 min), the clock trim 3 h 35 min (the route from the guides 1 h 40 m
 round's route 1 h 19 min at a peak of 43.2 GB) and the finishing stage 13 min. The views and the Vt mix report took
 about 15 min and ``signoff run`` at 14 jobs 42 min (2,541 s for its longest check, ``routing``).
 
+
+Sign-off and the project's own checks
+-------------------------------------
+
+``make signoff`` ended with ``signoff run`` in SIGNOFF PASS (29 checks passed; lock, frozen, antenna, levels and
+faults not applicable) and every own check passing, about 11 h 40 min of work in all over the two sessions.
+
+.. code-block:: text
+
+   SIGNOFF PASS sucrose_mfnr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  record       16 of 16 items passed, 0 s
+   four_state: PASS 2478 cycles checked, 1024 output beats
+   scan_shift: PASS 8 chains, 256 bits each, after 2492 shift edges
+   vt_mix: PASS SLVT 0.5% (at most 35%), RVT 84.1% (at least 30%)
+   clock_report: slow aclk - clk mean arrival +14.6 ps, within 20 ps
+   clock_report: fast aclk - clk mean arrival +7.6 ps, within 20 ps
+   liberty_check: PASS SS within 2.0 ps
+   liberty_check: PASS FF within 2.0 ps
+   lef_check: PASS 396 signal pins
+
+- The clone lay outside the project's folder, so ``lock`` had no locked limits to compare. ``signoff lock`` in the
+  clone then passed (0 of 1 locked files missing or changed), and the release run below compared them.
+- ``rebuilt``: the committed views equal the ones that this build wrote. The own checks wrote the views a second
+  time (``liberty-check`` depends on ``views``, which has no stamp), 12 min of repeated work; ``signoff run --only
+  rebuilt`` on the second set passed too.
+- The mutants check drew a new set on the RTL of 8a71ce1: 29 of 30 and 18 of 20 caught. The survivors 12 and 95
+  are the two studied before; survivor 90 was studied in this session (``doc/verification.rst``).
+- The clock report of the final database gave clk 538.8 ps mean at SS (skew 230.4 ps) and 282.7 ps at FF (skew
+  113.0 ps), and aclk 553.4 and 290.3 ps. The sign-off clock check gave 375.2 ps for clk and 386.9 ps for aclk at
+  TT.
+- ``make idle-power`` on this final database gave 30.61 mW at SS and 30.69 mW at TT (``doc/integration.rst``, Idle
+  power).
+- The layout picture drawn from this GDS with ``scripts/layout_image.py`` equals ``doc/layout.png`` byte for byte.
+
+Release run (r20)
+-----------------
+
+``signoff run signoff/sucrose_mfnr.toml --release --out build/signoff/release -j 10`` on the same build, started when
+``make signoff``'s own run ended (1 h 12 min, beside the own checks), with the clone's parent folder given a link
+to the project's locked files:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 1025 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sucrose_mfnr: 31 passed; not applicable: frozen, antenna, levels
+
+Each planted fault failed its own check: ``moved_pin`` (lef_check: FAIL), ``unreset_out_eof`` (four_state: FAIL
+out_eof is unknown), ``slvt_everywhere`` (vt_mix: FAIL SLVT share), ``slow_aclk_root`` (clock_report: FAIL aclk and
+clk mean arrivals differ), ``shifted_setup`` (liberty_check: FAIL SS the view and the flat timing differ) and
+``broken_chain`` (scan_shift: FAIL chain 3). The figures equal r19's.

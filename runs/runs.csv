@@ -18,3 +18,4 @@ r16,scan,signoff,0.015,,0.0004,,0,16059,e473b14,full signoff run --record on the
 r17,scan,trim,0.0158,,0.0041,0,0,,e677c55,clock trim on the r15 ECO database: 12 registers to near leaves; 12 own leaf buffers or branches (the four late read_pending registers on a branch from above the macro-row clock net); 53 hold buffers; route from the guides (markers 24030 to 0 in 1 h 51 min); second round 22 hold buffers (279 to 0); port registers worst -48.0 ps at SS; clock-pin slew at SS 64.4 ps
 r18,scan,signoff,0.0158,,0.0041,,0,16107,e677c55,full signoff run --record on the r17 trim database: SIGNOFF PASS with every check; port registers at most 48.0 ps from the mean at SS (0 of 988 over); clock-pin slew at most 58.3 ps at TT; hold +4.1 ps; power 101.2 mW; drc and lvs pass
 r19,scan,signoff,0.0158,,0.0041,0,0,16107,c59c5c1,clean rebuild by make signoff in a fresh clone (4d29f6a to the ECO; c59c5c1 from the trim on; no stage key changed): every stage repeats r09 r10 r15 r17 to the last digit; signoff run SIGNOFF PASS with 29 checks (lock not compared outside the project folder; signoff lock passes); rebuilt 5 of 5; record 16 of 16; mutants 29 of 30 and 18 of 20 (survivor 90 new in this draw); idle power 30.61 mW at SS
+r20,scan,signoff,0.0158,,0.0041,0,0,16107,c59c5c1,signoff run --release on the r19 build: SIGNOFF PASS with 31 checks; lock compared (2 of 2); faults 6 of 6 caught; record 16 of 16; figures equal r19

@@ -8,47 +8,105 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed GDS of the final database (the clock trim of run
-r17 on the ECO of run r15). The ten macros stand in one row along the north
-edge (the reference pair, the three alternate pairs, then the distance
+The picture shows the routed GDS of the final database (the clock trim on the
+ECO, runs r15 and r17). The picture drawn from the GDS of the clean rebuild
+r19 is the same file to the byte. The ten macros stand in one row along the
+north edge (the reference pair, the three alternate pairs, then the distance
 buffer's column), with the datapath below them from the input pins on the
 west edge to the output pins on the east edge.
 
 ## Targets and results
 
-Figures are from the runs named beside them (records in `runs/`) at the
-commits given there. Run r18 is the full `signoff run --record` of the final
-database (the clock trim of run r17 on the ECO of run r15) at commit e677c55;
-run r11 was that of the r10 route before the ECO. SS is 0.63 V and 100 C, FF
-the fast corner.
+Run r19 is the clean rebuild of release 1.0: `make signoff` in a fresh clone
+with an empty `build/`, which ran every stage from RTL to GDS, the views, the
+full `signoff run` and the project's own checks at commit c59c5c1 (records in
+`runs/`). Run r20 is `signoff run --release` on the same build. SS is 0.63 V
+and 100 C, FF the fast corner.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met at every corner with extracted wires: worst setup +15.8 ps, worst hold +4.1 ps (`slack` passes) | r18 |
-| AXI4-Lite clock | 500 MHz, `clk` divided by two | aclk mean arrival 17.5 ps after clk's at SS, 13.9 at TT and 9.4 at FF; every aclk endpoint meets hold by 11.5 ps or more | r11 |
-| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | port registers at most 48.0 ps from the mean at SS, 35.2 at TT and 27.3 at FF (0 of 988 over, 504 in r11); clock-pin slew at most 58.3 ps at TT; clk skew 230.4 ps at SS and 113.0 at FF; aclk mean 14.6 ps after clk's at SS and 7.6 at FF (`clocks` passes) | r18, clock report |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between clk and aclk | r11 (sdc passes) |
-| Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`) | r11, bench `workload` |
-| Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | r11, bench `workload` |
-| Port budgets | 400 ps in, 450 ps out, 1.1 ns AXI | in both SDC files, against the mean register clock arrival | r11 (sdc passes) |
-| Outline | 2:1 at 54% starting utilization | core 306.7 by 153.4 um, 54.2% at the floorplan, 57% after scan, 61.0% routed | r03, r04, r11 |
-| Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side | floorplan check |
-| Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker | r10, r11 |
-| Static IR drop | 3% per rail | 6.0 mV (0.95%), fed at the M7 pins | r11 |
-| Power | no target | 101.2 mW on the workload at SS (estimate, typical macro views) | r18 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 0.5% SLVT, 15.4% LVT, 84.1% RVT (`make vt-report` on the final database) | r17 |
-| Size | about 50,000 cells | 93,929 cells after synthesis (ALTERNATES = 3), 113,980 logic cells routed | r11 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | r11 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r11 |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met in both modes at SS, TT and FF with extracted wires: worst setup +15.8 ps (SS), worst hold +4.1 ps (FF) | r19, r20 | c59c5c1 |
+| AXI4-Lite clock | 500 MHz, `clk` divided by two | aclk mean register arrival 14.6 ps after clk's at SS, 11.7 at TT and 7.6 at FF | r19 | c59c5c1 |
+| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | clk port registers at most 48.0 ps from the mean at SS, 35.2 at TT and 27.3 at FF (0 of 988 over), aclk port registers at most 5.0 ps; clock-pin slew at most 58.3 ps at TT; clk skew 230.4 ps at SS (`clocks` passes) | r19 | c59c5c1 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between clk and aclk (`sdc` passes) | r19 | c59c5c1 |
+| Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`, bench `workload`) | r19 | c59c5c1 |
+| Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | r19 | c59c5c1 |
+| Port budgets | 400 ps in, 450 ps out, 1.1 ns AXI | in both SDC files, against the mean register clock arrival (`sdc` passes) | r19 | c59c5c1 |
+| Outline | 2:1 at 54% starting utilization | core 306.7 by 153.4 um, die 315.4 by 157.7 um; 54.2% at the floorplan, 61.5% routed | r03, r19 | c59c5c1 |
+| Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side (floorplan check, `make ci`); the LEF check passes on the release views | r19 | c59c5c1 |
+| Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker in the 103 windows that the deck ran | r19 | c59c5c1 |
+| Static IR drop | 3% per rail | 6.0 mV (0.95%) on VDD, 5.9 mV on VSS, fed at the M7 pins | r19 | c59c5c1 |
+| Power | no target | 101.2 mW on the workload at SS (estimate, typical macro views); viewfinder idle 30.6 mW at SS, 26.9 mW of it the macros' clock pins | r19, idle power | c59c5c1 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 0.5% SLVT, 15.4% LVT, 84.1% RVT of 117,248 logic cells (`make vt-report`) | r19 | c59c5c1 |
+| Size | about 50,000 cells | 93,929 cells after synthesis (ALTERNATES = 3), 117,248 logic cells in the final database | r19 | c59c5c1 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | r19 | c59c5c1 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r19 | c59c5c1 |
+
+## Release 1.0
+
+Release 1.0 is commit c59c5c1, tagged `v1.0`.
+
+- A clean clone with an empty `build/` ran `make signoff` (run r19). Every
+  stage from RTL to GDS, the hand-off views, the Vt mix report, the full
+  `signoff run` (SIGNOFF PASS, 29 checks passed; lock, frozen, antenna,
+  levels and faults not applicable) and the project's own checks
+  (four-state, scan shift, Vt mix, clock report, Liberty check, LEF check)
+  passed. The clone sat outside the project's folder, so that run had no
+  locked limits to compare; `signoff lock` passed on it separately.
+- `signoff run signoff/sucrose_mfnr.toml --release` on the same build (run
+  r20): SIGNOFF PASS, 31 checks passed (frozen, antenna and levels not
+  applicable), with the locked limits compared and every planted fault of
+  the six own checks caught (`faults`, 6 of 6).
+- The committed views in `views/` equal the ones built by r19 (`rebuilt`, 5
+  of 5), and every figure that `runs/signoff.csv` records lies within 2% of
+  r19's (`record`, 16 of 16).
+- The chain takes about 12 hours on 14 threads, longer than one working
+  session, so r19 ran in two sessions in one clone: the first stopped after
+  the ECO; the second pulled c59c5c1 (records and documents only, so no stage
+  key changed) and took up at the clock trim. Each stage gave the figures of
+  the earlier runs to the last digit (`runs/r19_clean_rebuild.rst`).
+- Hand-off: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and
+  the SDC of `func` and `shift` (`make views`), with the Vt mix report. The
+  integration notes are in `doc/integration.rst`.
+
+## Closed and open
+
+Closed: every target in the table above, and every check of `signoff run`
+and `--release`. Nothing stands in `signoff/pending`.
+
+Open, or checked less than in full:
+
+- The DRC deck runs on 103 of the die's 512 windows, the sample that the
+  sign-off command draws; the rest of the layout was not run through it.
+- The kit has no LVS deck: the GDS's metal and vias are traced to the cell
+  pins, and no device is extracted.
+- The macro views are typical only: paths through them carry a 10% derate,
+  and their power is an estimate.
+- The Liberty views carry no OCV derate on their setup and hold arcs; the SoC
+  must add about 5% of the path at the block's ports or time the block flat
+  (`doc/integration.rst`, Timing views).
+- The final netlist is proved equal to the RTL at 50,254 of 50,258 compare
+  points, with `scan_en` at 0 and the scan outputs left out. The next states
+  of four registers (bit 19 of a first-stage partial sum of the accumulator
+  at each position) rest on 64 random runs of 20,000 cycles with no
+  difference.
+- Coverage misses two lines and two branches (`rtl/mfnr_ingress.sv` lines
+  129 and 130, a branch of `rtl/mfnr_normalize.sv` line 173).
+- Three mutants survive, and no test catches them. Two were studied, and
+  no output can change. The third, mutant 90 of r19's draw (the reset of
+  the first `valid` register of the quad delay stuck at 1), was studied by
+  a random differential bench only: 400 runs with single-cycle core resets
+  and no output differed (`doc/verification.rst`, Surviving mutants).
+- `flow/scripts/trim.tcl` repeats procedures of `flow/scripts/eco.tcl`, and
+  the gate-level benches in `scripts/` repeat the DUT hookup of the main
+  bench.
+- `make signoff` writes the views twice: `liberty-check` and `lef-check`
+  depend on `views`, which has no stamp, so the own checks rebuild them
+  (12 min in r19; the second set equals the first, `rebuilt` passed on both).
+- The chain from RTL to sign-off takes about 12 hours on 14 threads, longer
+  than one working session, and relies on the content-keyed stages to resume.
 
 ## Status
-
-The routed block is signed off at 1.0 GHz. The full `signoff run --record`
-of the final database (run r18, scripts of commit e677c55) ends in SIGNOFF
-PASS with every check, and `runs/signoff.csv` holds its figures. Its worst
-setup slack is +15.8 ps and its worst hold slack +4.1 ps. No register on a
-port path lies more than 48.0 ps from the mean clock arrival, and no clock pin
-sees more than 58.3 ps of slew at TT. Nothing stands in `signoff/pending`.
 
 The final database is the clock trim of run r17 (`flow/scripts/trim.tcl`) on
 the ECO of run r15 (`flow/scripts/eco.tcl`), and `make final` runs both after
@@ -61,28 +119,6 @@ registers to a leaf whose driver is near them or gives them a leaf buffer of
 their own, and gives the four late `read_pending` registers a branch from the
 net above. It then repairs setup and hold, routes the block from its guides
 and repairs once more on the routed wires (`runs/r17_trim.rst`).
-
-The release is not made. A clean-checkout `make signoff` of commit 4d29f6a
-(run r19, `runs/r19_clean_rebuild.rst`) rebuilt synthesis, floorplan,
-placement, the clock tree and the route, and then the ECO through its route,
-each with the figures of the earlier runs to the last digit, and went on into
-the ECO's second round. The whole chain takes about ten and a half hours on
-14 threads (3 h 5 min to the end of the route, then 2 h 45 min of ECO, 3 h
-45 min of clock trim and about an hour of finishing, views and `signoff run`),
-which is longer than one working session on this machine. The stages are
-keyed by content, so `make signoff` run again in the same clone takes up where
-it stopped; `signoff run --release` and the 1.0 tag wait for it to end in
-SIGNOFF PASS.
-
-The hand-off views of the r17 final database are committed in `views/` (LEF,
-Liberty at SS, TT and FF, and the Vt mix report) and listed as `[[rebuilt]]`.
-They were listed after run r18, and `signoff run --only rebuilt` then passed
-on them (5 of 5 items), so r18 itself did not compare them.
-
-On the r17 final database the clock report, the Vt mix, the Liberty check
-(views against flat timing at SS and FF) and the LEF check pass. The scan
-shift simulation passed through all eight chains of the r15 final database and
-was still running on r17's when this was written.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
