@@ -90,8 +90,9 @@ Open, or checked less than in full:
   of four registers (bit 19 of a first-stage partial sum of the accumulator
   at each position) rest on 64 random runs of 20,000 cycles with no
   difference.
-- Coverage misses two lines and two branches (`rtl/mfnr_ingress.sv` lines
-  129 and 130, a branch of `rtl/mfnr_normalize.sv` line 173).
+- Coverage misses two lines (`rtl/mfnr_ingress.sv` lines 129 and 130) and
+  two branches (the case at `rtl/mfnr_ingress.sv` line 129 and the condition
+  at `rtl/mfnr_normalize.sv` line 173).
 - Three mutants survive, and no test catches them. Two were studied, and
   no output can change. The third, mutant 90 of r19's draw (the reset of
   the first `valid` register of the quad delay stuck at 1), was studied by
