@@ -29,10 +29,10 @@ INPUTS_synth := $(RTL) constraints/sucrose_mfnr_func.sdc flow/config.mk
 INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl \
   flow/scripts/pdn.tcl
 INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/scan_enable.tcl
-INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/scan_restitch.tcl
 INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_extract.tcl flow/scripts/spef_drop_nets.py
-INPUTS_trim := flow/scripts/trim.tcl flow/scripts/eco_extract.tcl flow/scripts/spef_drop_nets.py
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
 INPUTS_final :=
 
 PREVIOUS_floorplan := synth
@@ -40,10 +40,9 @@ PREVIOUS_place := floorplan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
 PREVIOUS_eco := route
-PREVIOUS_trim := eco
-PREVIOUS_final := trim
+PREVIOUS_final := eco
 
-.PHONY: all synth floorplan place cts route final eco trim ci-flow early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final eco ci-flow early check-floorplan clean FORCE
 all: final
 
 synth: $(STAMPS)/synth.done
@@ -52,7 +51,6 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
-trim: $(STAMPS)/trim.done
 final: $(STAMPS)/final.done
 
 ci-flow: place check-floorplan early
@@ -95,46 +93,20 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	cp $< $@
 
 # timing ECO on the routed database
-# It moves the port registers towards the mean clock arrival, moves registers of far leaves to near ones and mends
-# setup and hold on freshly extracted parasitics, then routes the block again and repairs once more on the new wires.
+# One round of setup and hold repair on extracted wires. Only the nets of new, resized or moved cells are routed
+# again.
 LOGS := $(WORK_HOME)/logs/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
 ECO_ENV = FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
-  ECO_ROUTED=$(RESULTS)/5_4_eco_route.odb ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef \
-  ECO_DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt
+  ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef ECO_DRC_REPORT=$(REPORTS)/5_4_eco_drc.rpt
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	cmp -s $< $@ || { $(ORFS) vars && mkdir -p $(LOGS) $(REPORTS) && \
 	  $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log; }
 	cp $< $@
 
-# the clock edits alone, with their predicted arrivals, and nothing written but the SPEF
-.PHONY: eco-plan
-eco-plan: route
-	$(ORFS) vars && mkdir -p $(LOGS) $(REPORTS)
-	$(ECO_ENV) ECO_PLAN=1 ECO_SPEF=$(RESULTS)/5_4_eco_plan.spef \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_plan.log
-
-# clock trim on the ECO's routed database
-# It moves registers that crowd a leaf or hang on a net above the leaves to a near leaf of their domain, gives a
-# far port register a leaf of its own, repairs on the extracted wires and routes the changed nets again.
-TRIM_ENV = FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) TRIM_INPUT=$(RESULTS)/5_4_eco.odb \
-  TRIM_INPUT_SPEF=$(RESULTS)/5_4_eco.spef TRIM_OUTPUT=$(RESULTS)/5_5_trim.odb TRIM_SPEF=$(RESULTS)/5_5_trim.spef \
-  TRIM_DRC_REPORT=$(REPORTS)/5_5_trim_drc.rpt
-$(STAMPS)/trim.done: $(STAMPS)/trim.key $(STAMPS)/eco.done
-	cmp -s $< $@ || { $(ORFS) vars && mkdir -p $(LOGS) $(REPORTS) && \
-	  $(TRIM_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim.log; }
-	cp $< $@
-
-# the trim's clock edits alone, with their predictions, and nothing written but the SPEF
-.PHONY: trim-plan
-trim-plan: eco
-	$(ORFS) vars && mkdir -p $(LOGS) $(REPORTS)
-	$(TRIM_ENV) TRIM_PLAN=1 TRIM_SPEF=$(RESULTS)/5_5_trim_plan.spef \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/trim.tcl 2>&1 | tee $(LOGS)/5_5_trim_plan.log
-
-# The finishing steps read the route stage's database, which is the trim's from here on.
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/trim.done
-	cmp -s $< $@ || { cp $(RESULTS)/5_5_trim.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds; }
+# The finishing steps read the route stage's database, which is the ECO's from here on.
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
+	cmp -s $< $@ || { cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds; }
 	cp $< $@
 
 # checks
@@ -163,7 +135,7 @@ four-state:
 	scripts/four_state.sh
 
 scan-shift: final
-	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains.txt
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb $(RESULTS)/scan_chains_tree.txt
 
 vt-mix: final
 	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/vt_mix.tcl
@@ -177,7 +149,7 @@ clock-report: final
 	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef FLOW_VARS=$(OBJECTS)/vars.tcl \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/clock_report.tcl
 
-signoff: final views vt-report
+signoff: final $(STAMPS)/views.done vt-report
 	mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(NUM_CORES) | tee build/signoff/$(DESIGN).log || true
 	$(MAKE) four-state scan-shift vt-mix clock-report liberty-check lef-check
@@ -191,20 +163,29 @@ view_libs = $(filter-out %_250407.lib.gz,$(foreach family,AO INVBUF OA SEQ SIMPL
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*)))) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
-views: final
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/$(DESIGN)_func.sdc > $(VIEWS)/$(DESIGN)_view.sdc
-	for corner in SS TT FF; do \
-	  libs='$(call view_libs,SS)'; \
-	  [ $$corner = TT ] && libs='$(call view_libs,TT)'; \
-	  [ $$corner = FF ] && libs='$(call view_libs,FF)'; \
-	  DATABASE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
-	    VIEW_SDC=$(VIEWS)/$(DESIGN)_view.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/views.tcl; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+# The views are written again only when their key changes, like a flow stage. The checks below name the phony
+# target, so that 'make -o views' keeps views that a test has altered.
+INPUTS_views := scripts/views.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc \
+  $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(sort $(call view_libs,SS) $(call view_libs,TT) $(call view_libs,FF))
+PREVIOUS_views := final
+
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.done: $(STAMPS)/views.key $(STAMPS)/final.done
+	cmp -s $< $@ || { mkdir -p $(VIEWS) && \
+	  grep -v set_driving_cell constraints/$(DESIGN)_func.sdc > $(VIEWS)/$(DESIGN)_view.sdc && \
+	  for corner in SS TT FF; do \
+	    libs='$(call view_libs,SS)'; \
+	    [ $$corner = TT ] && libs='$(call view_libs,TT)'; \
+	    [ $$corner = FF ] && libs='$(call view_libs,FF)'; \
+	    DATABASE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" \
+	      VIEW_SDC=$(VIEWS)/$(DESIGN)_view.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	      openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/views.tcl || exit 1; \
+	  done && \
+	  cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds && \
+	  cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v && \
+	  cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/; }
+	cp $< $@
 
 # view checks
 # The Liberty views are held to the flat timing of the routed design at the slow and the fast corner.
@@ -237,5 +218,5 @@ vt-report: final
 
 # layout picture for the README
 layout-image: final
-	klayout -zz -r scripts/layout_image.py -rd gds=$(RESULTS)/6_final.gds \
-	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=doc/layout.png
+	openroad -python -exit -threads 2 scripts/layout_cells.py $(RESULTS)/6_final.odb $(RESULTS)/layout_cells.txt
+	klayout -zz -r scripts/layout_image.py -rd cells=$(RESULTS)/layout_cells.txt -rd image=doc/layout.png

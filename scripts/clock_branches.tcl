@@ -3,28 +3,39 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {DATABASE SPEF FLOW_VARS} {
+# SPEF=placement estimates the wires as the clock-tree stage does
+set placement [expr {[info exists ::env(SPEF)] && $::env(SPEF) eq "placement"}]
+foreach name [expr {$placement ? {DATABASE FLOW_VARS} : {DATABASE SPEF FLOW_VARS}}] {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     fail "no readable file in $name"
   }
 }
 source $::env(FLOW_VARS)
 
-# slow corner only
-define_corners slow
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $library
+# one corner, slow unless BRANCH_CORNER=fast
+set corner [expr {[info exists ::env(BRANCH_CORNER)] ? $::env(BRANCH_CORNER) : "slow"}]
+if {$corner ni {slow fast}} {
+  fail "unknown corner $corner"
+}
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $library
 }
 if {[catch {read_db $::env(DATABASE)} message]} {
   fail "can't read $::env(DATABASE): $message"
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[catch {read_spef -corner slow $::env(SPEF)} message]} {
+if {$placement} {
+  set_wire_rc -clock -layer M5
+} elseif {[catch {read_spef -corner $corner $::env(SPEF)} message]} {
   fail "can't read $::env(SPEF): $message"
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
+if {$placement} {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,7 +43,7 @@ lassign [::clock_arrival::measure clk] name pins means
 if {![dict size $pins]} {
   fail "clk reaches no register"
 }
-set mean [expr {[dict get $means slow] * 1e12}]
+set mean [expr {[dict get $means $corner] * 1e12}]
 
 # die thirds for the regions
 set die [$block getDieArea]
@@ -48,7 +59,7 @@ proc region {x y} {
 # each register's leaf, gate and depth
 set groups [dict create]
 dict for {pin corners} $pins {
-  set offset [expr {[dict get $corners slow] * 1e12 - $mean}]
+  set offset [expr {[dict get $corners $corner] * 1e12 - $mean}]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set fanout [expr {[llength [$net getITerms]] - 1}]
@@ -78,7 +89,14 @@ dict for {pin corners} $pins {
   }
 }
 
-puts [format "clock_branches: clk mean %.1f ps at SS, %d registers" $mean [dict size $pins]]
+set offsets {}
+dict for {pin corners} $pins {
+  lappend offsets [expr {[dict get $corners $corner] * 1e12 - $mean}]
+}
+puts [format "clock_branches: clk mean %.1f ps at %s, %d registers, skew %.1f ps (%+.1f to %+.1f)" $mean \
+  [dict get {slow SS fast FF} $corner] [dict size $pins] \
+  [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 puts [format "%-56s %8s %8s %8s %8s" group registers mean min max]
 foreach key [lsort [dict keys $groups]] {
   set values [dict get $groups $key]

@@ -4,7 +4,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 results=$root/build/flow/results/asap7/sucrose_mfnr/scan
 design=${1:-$results/6_final.odb}
-chains=${2:-$results/scan_chains.txt}
+chains=${2:-$results/scan_chains_tree.txt}
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 seconds=${SCAN_SHIFT_SECONDS:-3600}
 

@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+
+source $::env(PROJECT_SCRIPTS)/clock_balance.tcl
 
 # register tree of clk
 # Leaves are the tree nets that reach a flip-flop directly. Clock gates end the search, since a macro must never
@@ -71,8 +75,6 @@ foreach entry $macro_leaves {
 
 # mean register arrivals
 # The sign-off procedures measure both clocks as the port budgets do, at each corner.
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
 proc mean_arrivals {} {
   set means {}
   foreach clock {clk aclk} {
@@ -253,6 +255,8 @@ for {set index 0} {$index < $macro_index} {incr index} {
   set net [[[macro_buffer $index] findITerm A] getNet]
   puts "post_cts: [[macro_buffer $index] getName] driven from [$net getName], lead over the clk mean (ps): [lindex $leads $index]"
 }
+
+source $::env(PROJECT_SCRIPTS)/scan_restitch.tcl
 
 # port budgets count from the mean register arrival of the built tree
 read_sdc $::env(PROJECT_SDC)

@@ -2,7 +2,7 @@
 # drops out of the chain while the chain file still lists it
 set results build/flow/results/asap7/sucrose_mfnr/scan
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$results/6_final.odb"}]
-set chains [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$results/scan_chains.txt"}]
+set chains [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$results/scan_chains_tree.txt"}]
 read_db $database
 set block [ord::get_db_block]
 
