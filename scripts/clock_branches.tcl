@@ -3,8 +3,9 @@ proc fail {message} {
   exit 1
 }
 
-# SPEF=placement estimates the wires as the clock-tree stage does
-set placement [expr {[info exists ::env(SPEF)] && $::env(SPEF) eq "placement"}]
+# SPEF=placement estimates the wires as the clock-tree stage does, SPEF=global_route from fresh global routes
+set estimate [expr {[info exists ::env(SPEF)] && $::env(SPEF) in {placement global_route} ? $::env(SPEF) : ""}]
+set placement [expr {$estimate ne ""}]
 foreach name [expr {$placement ? {DATABASE FLOW_VARS} : {DATABASE SPEF FLOW_VARS}}] {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     fail "no readable file in $name"
@@ -33,8 +34,14 @@ if {$placement} {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-if {$placement} {
+if {$estimate eq "placement"} {
   estimate_parasitics -placement
+} elseif {$estimate eq "global_route"} {
+  source $::env(FASTROUTE_TCL)
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.40
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
 }
 
 set block [ord::get_db_block]

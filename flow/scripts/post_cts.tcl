@@ -3,8 +3,6 @@ set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
-source $::env(PROJECT_SCRIPTS)/clock_balance.tcl
-
 # register tree of clk
 # Leaves are the tree nets that reach a flip-flop directly. Clock gates end the search, since a macro must never
 # hang behind a gate.
@@ -37,8 +35,9 @@ if {![llength $leaves]} {
 }
 
 # macro clock pins
-# Each macro gets a leaf buffer of its own, driven by the net that drives the nearest register leaf and placed at
-# its clock pin, so that it is clocked like the registers without loading their leaf nets.
+# Each macro gets a leaf buffer of its own, driven by the net that drives the nearest register leaf. The buffer is
+# placed beside the leaf's driver, so that the long wire along the macro row is its own and does not make the
+# registers on that leaf late.
 set dbu [$block getDbUnitsPerMicron]
 set macro_leaves {}
 foreach entry $::macro_clock_pins {
@@ -57,6 +56,7 @@ foreach entry $::macro_clock_pins {
     }
   }
   set leaf_buffer [[$best getFirstOutput] getInst]
+  lassign [$leaf_buffer getLocation] x y
   $iterm connect [[$leaf_buffer findITerm A] getNet]
   lappend macro_leaves [list $pin_name [[$leaf_buffer getMaster] getName] [expr {double($x) / $dbu}] \
     [expr {double($y) / $dbu}] [$best getName]]
@@ -100,76 +100,6 @@ proc worst_offset {offsets} {
     set worst [expr {max($worst, abs($offset))}]
   }
   return $worst
-}
-
-# aclk root delay
-# The aclk tree is far smaller than the clk tree, so its registers are clocked early and every setting bit that
-# crosses to clk would need hold buffers. A chain of buffers after the aclk port buffer brings the mean arrivals of
-# the two clocks within 20 ps of each other at every corner.
-set aclk_loads {}
-foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend aclk_loads $iterm
-  }
-}
-set port_buffer [[lindex $aclk_loads 0] getInst]
-if {[llength $aclk_loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
-  error "post_cts: the aclk port does not drive exactly one buffer"
-}
-set root_net [[$port_buffer findITerm Y] getNet]
-set delay_cell [[$port_buffer getMaster] getName]
-set location [$port_buffer getLocation]
-set location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
-
-# The port's driving cell is timed afresh only when every delay is invalidated.
-proc measured_offsets {} {
-  estimate_parasitics -placement
-  sta::delays_invalid
-  return [arrival_offsets [mean_arrivals]]
-}
-
-proc add_delay {count} {
-  upvar 1 root_net root_net delay_cell delay_cell location location added added
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -net [$root_net getName] -buffer_cell $delay_cell -location $location \
-      -buffer_name aclk_delay_$added -net_name aclk_delay_net_$added
-    incr added
-  }
-}
-
-proc shifted {offsets step count} {
-  set result {}
-  dict for {corner offset} $offsets {
-    dict set result $corner [expr {$offset + $count * [dict get $step $corner]}]
-  }
-  return $result
-}
-
-# One buffer gives the step at each corner, from which the rest of the chain is sized.
-set added 0
-set offsets [measured_offsets]
-puts "post_cts: aclk - clk mean arrival before delay (ps): $offsets"
-if {[tcl::mathfunc::max {*}[dict values $offsets]] < -5.0} {
-  add_delay 1
-  set new_offsets [measured_offsets]
-  set step {}
-  dict for {corner offset} $new_offsets {
-    dict set step $corner [expr {$offset - [dict get $offsets $corner]}]
-  }
-  set offsets $new_offsets
-  set count 0
-  for {set trial 1} {$trial <= 40} {incr trial} {
-    if {[worst_offset [shifted $offsets $step $trial]] < [worst_offset [shifted $offsets $step $count]]} {
-      set count $trial
-    }
-  }
-  add_delay $count
-  set offsets [measured_offsets]
-}
-puts "post_cts: $added $delay_cell added after [$port_buffer getName]"
-puts "post_cts: aclk - clk mean arrival after delay (ps): $offsets"
-if {[worst_offset $offsets] > 20.0} {
-  puts "post_cts: WARNING aclk and clk mean arrivals differ by more than 20 ps"
 }
 
 # macro clock lead
@@ -254,6 +184,79 @@ for {set round 1} {$round <= 4} {incr round} {
 for {set index 0} {$index < $macro_index} {incr index} {
   set net [[[macro_buffer $index] findITerm A] getNet]
   puts "post_cts: [[macro_buffer $index] getName] driven from [$net getName], lead over the clk mean (ps): [lindex $leads $index]"
+}
+
+# The branches are balanced with the macro buffers in place, since those load the free registers' leaves.
+source $::env(PROJECT_SCRIPTS)/clock_balance.tcl
+
+# aclk root delay
+# The aclk tree is far smaller than the clk tree, so its registers are clocked early and every setting bit that
+# crosses to clk would need hold buffers. A chain of buffers after the aclk port buffer brings the mean arrivals of
+# the two clocks within 20 ps of each other at every corner.
+set aclk_loads {}
+foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend aclk_loads $iterm
+  }
+}
+set port_buffer [[lindex $aclk_loads 0] getInst]
+if {[llength $aclk_loads] != 1 || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+  error "post_cts: the aclk port does not drive exactly one buffer"
+}
+set root_net [[$port_buffer findITerm Y] getNet]
+set delay_cell [[$port_buffer getMaster] getName]
+set location [$port_buffer getLocation]
+set location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+
+# The port's driving cell is timed afresh only when every delay is invalidated.
+proc measured_offsets {} {
+  estimate_parasitics -placement
+  sta::delays_invalid
+  return [arrival_offsets [mean_arrivals]]
+}
+
+proc add_delay {count} {
+  upvar 1 root_net root_net delay_cell delay_cell location location added added
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [$root_net getName] -buffer_cell $delay_cell -location $location \
+      -buffer_name aclk_delay_$added -net_name aclk_delay_net_$added
+    incr added
+  }
+}
+
+proc shifted {offsets step count} {
+  set result {}
+  dict for {corner offset} $offsets {
+    dict set result $corner [expr {$offset + $count * [dict get $step $corner]}]
+  }
+  return $result
+}
+
+# One buffer gives the step at each corner, from which the rest of the chain is sized.
+set added 0
+set offsets [measured_offsets]
+puts "post_cts: aclk - clk mean arrival before delay (ps): $offsets"
+if {[tcl::mathfunc::max {*}[dict values $offsets]] < -5.0} {
+  add_delay 1
+  set new_offsets [measured_offsets]
+  set step {}
+  dict for {corner offset} $new_offsets {
+    dict set step $corner [expr {$offset - [dict get $offsets $corner]}]
+  }
+  set offsets $new_offsets
+  set count 0
+  for {set trial 1} {$trial <= 40} {incr trial} {
+    if {[worst_offset [shifted $offsets $step $trial]] < [worst_offset [shifted $offsets $step $count]]} {
+      set count $trial
+    }
+  }
+  add_delay $count
+  set offsets [measured_offsets]
+}
+puts "post_cts: $added $delay_cell added after [$port_buffer getName]"
+puts "post_cts: aclk - clk mean arrival after delay (ps): $offsets"
+if {[worst_offset $offsets] > 20.0} {
+  puts "post_cts: WARNING aclk and clk mean arrivals differ by more than 20 ps"
 }
 
 source $::env(PROJECT_SCRIPTS)/scan_restitch.tcl
