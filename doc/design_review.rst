@@ -154,3 +154,78 @@ commit 92f1118 and again in the full sign-off run of the routed design
        credit. Recovery needs a reset of the block, the aligner and the raw
        writer together, as the integration notes state.
      - ``errors`` (passes)
+
+Clock tree plan of release 1.1
+==============================
+
+The tree plan in the specification's clock tree section was read by one
+reviewer who saw only the specification. The findings and what covers them
+are listed below. Figures come from the clock-tree trials of run r22 on
+placement parasitics. Items marked open have no covering run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 45 48
+
+   * - Id
+     - Finding
+     - Covered by
+   * - CT-1
+     - The skew budget adds up to exactly 100 ps at SS and to 65 ps at FF,
+       above the 60 ps target, with no margin.
+     - The skew is measured directly as largest minus smallest register
+       arrival by ``scripts/clock_branches.tcl`` at SS and FF, at the tree
+       stage (r22, 65.3 ps and 47.1 ps) and on fresh global routes (r22,
+       86.6 ps and 57.0 ps for the tree of trial t6)
+   * - CT-2
+     - The balance is steered by the SS arrivals only, while delay buffers
+       and wires scale differently to FF.
+     - The balance prints every branch mean at SS and FF in each round
+       (r22). The FF skew after the balance is in the r22 table
+   * - CT-3
+     - The allowance for routing against the placement estimate has no
+       source, and no clock edit follows routing.
+     - Global route of the t6 tree in r22 (86.6 ps at SS against 97.3 ps on
+       placement parasitics). Extraction after detailed routing is open
+   * - CT-4
+     - A macro buffer hung on the nearest register leaf could sit below a
+       clock gate and stop with its enable.
+     - The leaf search in ``post_cts.tcl`` stops at clock gates, so a macro
+       buffer is only hung on nets above them. The sign-off ``clocks`` and
+       ``gatesim`` checks of the final database (open for release 1.1)
+   * - CT-5
+     - The macro lead is taken against the mean register arrival, not the
+       registers that feed each macro, and its order against the balance was
+       not stated.
+     - The balance runs after the macro buffers are hung and moved, which the
+       specification now states. Setup and hold of the macro pins in the
+       sign-off ``slack`` check (open for release 1.1)
+   * - CT-6
+     - A gate's clock arrives two to seven buffers ahead of its registers,
+       so its enable loses that much of the cycle.
+     - The sign-off ``slack`` check includes gating setup at SS (open for
+       release 1.1)
+   * - CT-7
+     - Nothing in the plan holds each port register within 50 ps of the
+       mean.
+     - The sign-off ``clocks`` check of the final database (open for release
+       1.1). At the tree stage the branches that hold port registers are
+       reported by ``scripts/clock_branches.tcl`` (r22)
+   * - CT-8
+     - The plan sets no clock slew limit, and the 60 ps clock-pin slew at
+       typical is not measured before sign-off.
+     - The sign-off ``clocks`` check (open for release 1.1)
+   * - CT-9
+     - One buffer chain after the ``aclk`` port must match the ``clk`` mean
+       at both SS and FF, and the ``aclk`` register count differs between
+       the clock tree and scan sections.
+     - ``post_cts.tcl`` reports the offset at SS and FF after the chain. The
+       counts were corrected (585 ``aclk`` registers on chain 7, from the
+       chain list of the placement stage)
+   * - CT-10
+     - Scan links between branches, and the direct register lines of
+       ``mfnr_delay``, could keep the hold buffers above 5,000, and the
+       balance might not converge in its rounds.
+     - Hold buffers by class from ``scripts/hold_buffers.tcl`` after the tree
+       (r22). The balance prints the skew after every round (r22). The
+       chains are stitched again after the tree

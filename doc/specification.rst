@@ -780,30 +780,142 @@ rail is 18.9 mV at 0.63 V.
 Clock tree
 ==========
 
-The clock ports enter at the south edge. The tree builder builds a separate
-tree for the macro clock pins. These pins are moved off that tree and hung on
-the register tree after it has been built. Each macro gets its own buffer,
-which is moved up the register tree while that clocks the macro earlier at
-SS and at FF, until it leads the mean register arrival by 50 ps, and never by
-more than 200 ps. The lead covers the 50 ps hold time of the macro inputs,
-which would otherwise need hold buffers on each of the 1,252 macro input
-pins. The paths into the macros start at registers and give up the lead from
-their setup slack, and the read paths gain it. After the tree is built, the ``aclk`` root is delayed until the mean
-register arrival of ``aclk`` matches that of ``clk`` within 20 ps at SS and at
-FF. The ``clk`` tree reaches about 13,000 flops and the macros with about
-280 ps of insertion delay at SS, and the ``aclk`` tree about 800 flops with
-about 90 ps (estimates). The ``aclk`` root thus gains about 190 ps. Without it
-each setting bit from ``aclk`` to ``clk`` would miss hold by about 150 ps.
+Structure
+---------
+
+``clk`` enters at the south edge, drives a port buffer and runs as a trunk to
+the centre of its sinks. The tree builder sees two groups below the trunk. The
+clock pins of the 154 clock gates (``mfnr_clock_gate``, one ``ICGx2`` each)
+form one group, on which it builds an H-tree with sink clustering. The 150
+free registers (valid bits, control) form the other, behind a buffer that
+drives the net ``clk_regs``. Every gate then gets a tree of its own below it,
+built from clusters of its registers. A gate therefore sits between the upper
+tree and its own subtree, at a depth of three to six buffers from the root,
+and its registers sit two to seven buffers below it, according to how many
+registers it has and how far they spread.
+
+.. list-table:: Clock tree plan
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Plan
+   * - Trunk
+     - From the south port buffer to the centre of the sinks, with the tree
+       builder's non-default rule (double spacing) on the root nets
+   * - Clock gates
+     - Left where placement puts them, beside their registers. Each gate is a
+       sink of the upper tree and the root of its own subtree
+   * - Sink grouping
+     - The tree builder's clustering below each gate, at its default size and
+       diameter
+   * - Buffers
+     - ``BUFx4``, ``BUFx8`` and ``BUFx12`` in RVT for the tree, ``BUFx4`` RVT
+       for the delay buffers of the balance
+   * - Layers
+     - Clock wires estimated on M5 (19 ohm/um) during the tree run; routed
+       with the signals on M2 to M7
+   * - Branch balance
+     - Each gated branch, and the free registers as one branch, is moved as
+       a whole after the build until its mean arrival at SS lies within 10 ps
+       of the ``clk`` mean
+   * - Macro clock pins
+     - Each macro on a buffer of its own beside the driver of the nearest
+       register leaf, moved up while that clocks it earlier, to a lead of
+       50 ps to 200 ps, ahead of the branch balance
+   * - ``aclk``
+     - A chain of buffers after the port buffer brings its mean arrival
+       within 20 ps of the ``clk`` mean at SS and FF
+
+The builder balances the gated branches on its own delay estimates, which
+leave out most of the wire below the gates. A branch then comes out later the
+deeper it is, about 20 ps to 30 ps a level at SS. In the trial without the
+balance the branch means spread over about 200 ps at SS, while most branches
+were within 10 ps to 40 ps inside. The balance therefore moves branches, not
+registers. It measures every ``clk`` register on placement parasitics at SS
+and FF and groups the arrivals by the gate above them. A branch more than
+10 ps late takes its clock from the net above the buffer that drives its gate
+(a delay buffer left without a load is removed). A branch more than 10 ps
+early gets ``BUFx4`` delay buffers ahead of its gate, one for each 17 ps. The
+measurement and the edits repeat for eight rounds. The balance runs after
+the macro buffers are in place, because they load the free registers' tree,
+and before the ``aclk`` root delay, which follows the ``clk`` mean. The gates
+need no change in the RTL.
+
+The macro clock pins are taken off the tree before it is built, because the
+builder would otherwise put them on a tree of their own and clock them well
+apart from the registers that feed them. Each macro gets its own buffer,
+placed beside the driver of the nearest register leaf so that the long wire
+along the macro row is its own, and the buffer is moved up the register tree while that clocks the macro earlier at SS and at
+FF, until it leads the mean register arrival by 50 ps, and never by more than
+200 ps. The lead covers the 50 ps hold time of the macro inputs, which would
+otherwise need hold buffers on each of the 1,252 macro input pins. The paths
+into the macros start at registers and give up the lead from their setup
+slack, and the read paths gain it.
+
+The ``aclk`` tree reaches 585 registers and is far shallower than the ``clk``
+tree, so its root is delayed after the tree is built until the two mean
+arrivals match within 20 ps at SS and at FF. Without it each setting bit from
+``aclk`` to ``clk`` would miss hold by about 150 ps.
+
+Budget
+------
+
+.. list-table:: Skew and insertion budget of ``clk``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - SS
+     - FF
+     - Source
+   * - Insertion delay, mean register arrival
+     - about 570 ps
+     - about 300 ps
+     - tree trials before the balance
+   * - Spread inside a branch
+     - up to 60 ps
+     - up to 35 ps
+     - tree trials before the balance
+   * - Branch means after the balance
+     - within 10 ps
+     - within 10 ps
+     - plan
+   * - Skew after the tree stage
+     - 65.3 ps
+     - 47.1 ps
+     - run r22, trial t8
+   * - Routing and extraction against the estimate
+     - 20 ps
+     - 10 ps
+     - allowance
+   * - Skew, largest minus smallest arrival
+     - at most 100 ps
+     - at most 60 ps
+     - target
+
+No clock edit follows routing. The ECO on the routed block repairs setup and
+hold only.
 
 Scan
 ====
 
 The design is full scan with synchronous reset. After synthesis a script of
 the project swaps each flop for the scan flop ``SDFHx*`` of the kit and
-stitches eight chains by location. Chains 0 to 6 are on ``clk`` and chain 7 is
-on ``aclk``, and no chain mixes the two clocks. The chains are balanced within
-each domain, about 1,860 flops each on ``clk`` and about 800 flops on chain 7
-(estimates). In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0.
+stitches eight chains by location after global placement, so that placement
+sees them. Chains 0 to 6 are on ``clk`` and chain 7 is on ``aclk``, and no
+chain mixes the two clocks. The chains are balanced within each domain, 2,235
+or 2,236 flops on each ``clk`` chain and 585 on chain 7. In the RTL
+``scan_in`` is unused and ``scan_out`` is tied to 0.
+
+Once the tree is built, the chains are stitched again within each domain in
+the order of the leaf nets, walked as a serpentine over the leaf buffers, and
+within a leaf from the latest clock arrival to the earliest. Consecutive flops
+then share a leaf or sit on neighbouring leaves, and a link inside a leaf runs
+from a later clock to an earlier one, which needs no hold buffer. On the
+balanced tree this cut the scan-input hold misses at FF from 2,374 to 183 and
+about doubled the scan wire (placement parasitics, run r22). No lock-up latch
+is used.
 After stitching, ``scan_out[n]`` is driven by the last flop of chain n.
 
 Clock gating

@@ -19,3 +19,5 @@ r17,scan,trim,0.0158,,0.0041,0,0,,e677c55,clock trim on the r15 ECO database: 12
 r18,scan,signoff,0.0158,,0.0041,,0,16107,e677c55,full signoff run --record on the r17 trim database: SIGNOFF PASS with every check; port registers at most 48.0 ps from the mean at SS (0 of 988 over); clock-pin slew at most 58.3 ps at TT; hold +4.1 ps; power 101.2 mW; drc and lvs pass
 r19,scan,signoff,0.0158,,0.0041,0,0,16107,c59c5c1,clean rebuild by make signoff in a fresh clone (4d29f6a to the ECO; c59c5c1 from the trim on; no stage key changed): every stage repeats r09 r10 r15 r17 to the last digit; signoff run SIGNOFF PASS with 29 checks (lock not compared outside the project folder; signoff lock passes); rebuilt 5 of 5; record 16 of 16; mutants 29 of 30 and 18 of 20 (survivor 90 new in this draw); idle power 30.61 mW at SS
 r20,scan,signoff,0.0158,,0.0041,0,0,16107,c59c5c1,signoff run --release on the r19 build: SIGNOFF PASS with 31 checks; lock compared (2 of 2); faults 6 of 6 caught; record 16 of 16; figures equal r19
+r21,scan,signoff,,,,,,,05cdaaf,clean make signoff of 05cdaaf at 14 threads on another machine: every stage through the ECO repeats; the clock trim does not (24112 markers after iteration 0 against 24030; setup +15.0 and hold +4.0 ps against +15.8 and +4.1); rebuilt fails; cause most likely the incremental global route in a fresh session (record of the study)
+r22,scan,cts,,,,0,,,89b2bf6,clock-tree trials at 4 to 6 threads on placement parasitics: release 1.0 tree skew 247.1 SS 120.3 FF with 16791 hold buffers; branch balance and new chains (e157b9f) 97.3 and 68.1 with 7045; balance after the macro lead (89b2bf6) 65.3 and 47.1 with 5953; the e157b9f tree at global route: no overflow and 439 more hold buffers; skew 86.6 SS 57.0 FF

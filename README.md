@@ -8,12 +8,13 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed GDS of the final database (the clock trim on the
-ECO, runs r15 and r17). The picture drawn from the GDS of the clean rebuild
-r19 is the same file to the byte. The ten macros stand in one row along the
-north edge (the reference pair, the three alternate pairs, then the distance
-buffer's column), with the datapath below them from the input pins on the
-west edge to the output pins on the east edge.
+The picture shows the routed GDS of release 1.0 (the clock trim on the ECO,
+runs r15 and r17). The ten macros stand in one row along the north edge (the
+reference pair, the three alternate pairs, then the distance buffer's
+column), with the datapath below them from the input pins on the west edge to
+the output pins on the east edge. `make layout-image` now draws the placement
+coloured by unit with the macros named, and will redraw the picture from the
+first final database of release 1.1.
 
 ## Targets and results
 
@@ -63,16 +64,68 @@ Release 1.0 is commit c59c5c1, tagged `v1.0`.
 - The chain takes about 12 hours on 14 threads, longer than one working
   session, so r19 ran in two sessions in one clone: the first stopped after
   the ECO; the second pulled c59c5c1 (records and documents only, so no stage
-  key changed) and took up at the clock trim. Each stage gave the figures of
-  the earlier runs to the last digit (`runs/r19_clean_rebuild.rst`).
+  key changed) and took up at the clock trim.
 - Hand-off: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and
   the SDC of `func` and `shift` (`make views`), with the Vt mix report. The
   integration notes are in `doc/integration.rst`.
+- To build release 1.0 again: `git checkout v1.0`, then `make signoff` with
+  an empty `build/`. The tag keeps its own flow (`eco.tcl` with
+  `eco_clock.tcl`, and `trim.tcl`).
+
+Known issue of release 1.0: the clock trim does not repeat exactly on every
+machine. A clean build of 05cdaaf at 14 threads on another machine of the
+same kind repeated every stage through the ECO to the last digit, but the
+trim's route from the guides gave 24,112 markers after its first iteration
+(24,030 in r17 and r19) and ended at +15.0 ps setup and +4.0 ps hold (+15.8
+and +4.1 in r19). The Liberty views and the Vt mix report of that build
+differ slightly from the committed ones, so `rebuilt` failed there and the
+run ended in SIGNOFF FAIL, with every other check passing. The cause is not
+proven. Most likely the trim routes from guides made by an incremental global
+route in a fresh session, where the installed OpenROAD orders some nets by
+memory address (`runs/r21_trim_repeat.rst`).
+
+## Release 1.1, in progress
+
+Release 1.1 recovers the area and power of the clock tree of 1.0 without
+changing the function. The RTL and the testbench are unchanged. In main:
+
+- The tree is balanced at the clock-tree stage (`flow/scripts/clock_balance.tcl`,
+  the plan in the specification's clock tree section). After the tree
+  builder, every gated branch is measured on placement parasitics and moved as
+  a whole, late branches up a level and early ones behind delay buffers,
+  for eight rounds.
+- The scan chains are stitched again after the tree, by leaf and arrival
+  (`flow/scripts/scan_restitch.tcl`).
+- The block is routed once. The ECO (`flow/scripts/eco.tcl`) repairs setup
+  and hold on extracted wires and routes only the changed nets again. No
+  clock edit follows routing, and the clock trim is gone from main.
+- The views have a content stamp, so `make signoff` writes them once.
+
+| Figure | Release 1.0 (r19, c59c5c1) | Release 1.1 so far |
+|---|---|---|
+| `clk` skew, largest minus smallest register arrival | 230.4 ps SS, 113.0 ps FF (routed) | 65.3 ps SS, 47.1 ps FF after the tree stage (r22, trial t8, placement parasitics) |
+| `aclk` mean minus `clk` mean | +14.6 ps SS, +7.6 ps FF (routed) | -5.3 ps SS, +0.9 ps FF after the tree stage (r22, t8) |
+| hold buffers | about 20,500 (16,791 after the tree) | 5,953 after the tree stage (r22, t8): scan 559, scan plus D 108, D 2,858, logic 2,063, macro inputs 365. The target of 5,000 is not met yet |
+| sign-off `clocks` | passes after two clock stages that follow routing | not yet run |
+| `cell_area_um2` | 16,107.4 | not yet run |
+| workload power at SS | 101.2 mW | not yet run |
+| detailed routes in the chain | three full routes | one full route and one incremental ECO route planned, not yet run |
+| clean-checkout `make signoff` at 14 threads | about 12 h over two sessions | not yet run |
+
+The release 1.1 figures so far come from the clock-tree stage on placement
+parasitics (run r22, trial t8, the flow of commit 89b2bf6), not from a routed
+database. The tree of the commit before (e157b9f, trial t6, 97.3 ps and
+68.1 ps at the tree stage) was taken to global route in the project's build:
+no overflow, 439 more hold buffers, and 86.6 ps at SS and 57.0 ps at FF on
+the global routes. The
+route, the ECO on this flow and a clean `make signoff` have not been run, and
+release 1.0 remains the signed-off design.
+
 
 ## Closed and open
 
-Closed: every target in the table above, and every check of `signoff run`
-and `--release`. Nothing stands in `signoff/pending`.
+Closed for release 1.0: every target in the first table, and every check of
+`signoff run` and `--release`. Nothing stands in `signoff/pending`.
 
 Open, or checked less than in full:
 
@@ -98,28 +151,22 @@ Open, or checked less than in full:
   the first `valid` register of the quad delay stuck at 1), was studied by
   a random differential bench only: 400 runs with single-cycle core resets
   and no output differed (`doc/verification.rst`, Surviving mutants).
-- `flow/scripts/trim.tcl` repeats procedures of `flow/scripts/eco.tcl`, and
-  the gate-level benches in `scripts/` repeat the DUT hookup of the main
+- The gate-level benches in `scripts/` repeat the DUT hookup of the main
   bench.
-- `make signoff` writes the views twice: `liberty-check` and `lef-check`
-  depend on `views`, which has no stamp, so the own checks rebuild them
-  (12 min in r19; the second set equals the first, `rebuilt` passed on both).
-- The chain from RTL to sign-off takes about 12 hours on 14 threads, longer
-  than one working session, and relies on the content-keyed stages to resume.
+- The chain of release 1.0 takes about 12 hours on 14 threads, longer than
+  one working session, and relies on the content-keyed stages to resume.
+- The new ECO has been run only on a small test design, not on this block.
+  On this OpenROAD build `repair_timing` stops with RSZ-0074 on a routed
+  database whose guides are loaded, so the ECO detaches the signal wires
+  during the repair and puts them back on the nets that did not change.
+- The stage keys hash the tool versions as printed, not the binaries, and
+  not the sign-off procedures that the SDC sources.
 
 ## Status
 
-The final database is the clock trim of run r17 (`flow/scripts/trim.tcl`) on
-the ECO of run r15 (`flow/scripts/eco.tcl`), and `make final` runs both after
-the route. The ECO moved the port registers towards the mean, but registers
-that it moved for slew crowded two quad-delay leaves to 16 to 18 flops, and
-three `read_pending` registers hung on the net that feeds the line-buffer
-macros' clock buffers along the macro row. That net's far end arrived 59 ps
-after its driver with 197 ps of slew at SS (run r16). The trim moves such
-registers to a leaf whose driver is near them or gives them a leaf buffer of
-their own, and gives the four late `read_pending` registers a branch from the
-net above. It then repairs setup and hold, routes the block from its guides
-and repairs once more on the routed wires (`runs/r17_trim.rst`).
+The signed-off database is release 1.0's: the clock trim of run r17 on the
+ECO of run r15. Main now holds the flow of release 1.1, which has been run to
+the clock-tree stage only.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
@@ -155,13 +202,11 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout, and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each reruns only when the content of its inputs changes |
-| `make eco` | the timing ECO on the routed database (clock edits at the port registers and far leaves, setup and hold repair, a full reroute and a second repair on the routed wires), written as `5_4_eco.odb` (run r15) |
-| `make eco-plan` | the ECO's clock edits alone, with their predicted arrivals and slews; writes no database |
-| `make trim` | the clock trim on the ECO's routed database (registers off crowded leaves and long nets, a branch for the late `read_pending` registers, setup and hold repair, a route from the guides and a second repair on the routed wires), written as `5_5_trim.odb`; `final` takes it (run r17) |
-| `make trim-plan` | the trim's clock edits alone, with their predictions; writes no database |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each reruns only when the content of its inputs changes. `cts` balances the gated branches and stitches the chains again |
+| `make eco` | one round of setup and hold repair on the extracted wires of the routed database, with an incremental route of the changed nets, written as `5_4_eco.odb`; `final` takes it |
 | `make signoff` | every stage to GDS, the full `signoff run` and the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, per-corner Liberty, netlist, SPEF and SDC |
+| `make views` | the hand-off views: GDS, LEF, per-corner Liberty, netlist, SPEF and SDC, written again only when the final database or a view input changes |
+| `make layout-image` | the layout picture, placement coloured by unit with the macros named |
 | `make liberty-check`, `lef-check` | the SS and FF Liberty views against the flat timing of the routed block, and the LEF against the pin plan and the die |
 | `make vt-report` | the Vt mix by unit, with leakage by Vt class at SS and TT |
 | `make idle-power` | power at SS and TT with both clocks running and no input, from a gate-level simulation of the routed netlist |
