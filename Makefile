@@ -33,6 +33,7 @@ INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
   flow/scripts/scan_restitch.tcl
 INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl
 INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
+INPUTS_vt := flow/scripts/eco_vt.tcl
 INPUTS_final :=
 
 PREVIOUS_floorplan := synth
@@ -40,9 +41,10 @@ PREVIOUS_place := floorplan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
 PREVIOUS_eco := route
-PREVIOUS_final := eco
+PREVIOUS_vt := eco
+PREVIOUS_final := vt
 
-.PHONY: all synth floorplan place cts route final eco ci-flow early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final eco vt ci-flow early check-floorplan clean FORCE
 all: final
 
 synth: $(STAMPS)/synth.done
@@ -51,6 +53,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+vt: $(STAMPS)/vt.done
 final: $(STAMPS)/final.done
 
 ci-flow: place check-floorplan early
@@ -93,8 +96,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	cp $< $@
 
 # timing ECO on the routed database
-# One round of setup and hold repair on extracted wires. Only the nets of new, resized or moved cells are routed
-# again.
+# One round of setup and hold repair on extracted wires, then a detailed route of every net from its guide (the
+# incremental route of the changed nets stopped on pins without access point: see flow/scripts/eco.tcl).
 LOGS := $(WORK_HOME)/logs/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
 ECO_ENV = FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \
@@ -104,9 +107,18 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	  $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log; }
 	cp $< $@
 
+# Setup paths still under the margin on the ECO's extracted wires go to a faster threshold voltage. The swap keeps
+# every wire, so the ECO's SPEF stays valid.
+VT_ENV = FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) VT_INPUT=$(RESULTS)/5_4_eco.odb \
+  VT_SPEF=$(RESULTS)/5_4_eco.spef VT_OUTPUT=$(RESULTS)/5_5_eco_vt.odb
+$(STAMPS)/vt.done: $(STAMPS)/vt.key $(STAMPS)/eco.done
+	cmp -s $< $@ || { $(ORFS) vars && mkdir -p $(LOGS) && \
+	  $(VT_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/eco_vt.tcl 2>&1 | tee $(LOGS)/5_5_eco_vt.log; }
+	cp $< $@
+
 # The finishing steps read the route stage's database, which is the ECO's from here on.
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
-	cmp -s $< $@ || { cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds; }
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/vt.done
+	cmp -s $< $@ || { cp $(RESULTS)/5_5_eco_vt.odb $(RESULTS)/5_route.odb && $(ORFS) do-finish do-gds; }
 	cp $< $@
 
 # checks

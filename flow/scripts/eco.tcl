@@ -166,22 +166,21 @@ foreach inst [$block getInsts] {
 
 global_route -end_incremental
 
-# wires of unchanged nets
-set taken 0
+# Every wire is routed again from its guide, the clock's too; the tree's cells stay as they are.
+# Routing only the changed nets stopped twice on this block with DRT-1231 (a pin without access point) on nets that
+# no edit touched: at the start on two scan-enable pins, and again in the second iteration on a scan input after the
+# nets of every cell beside a new one had been added. The router finds its access points among the wires already
+# there, so a pin crowded by kept wires can be left without one, and the fault shows only when a later iteration
+# rips up that pin's wire. With no wire kept, access is found as in the full route. The guides of unchanged nets are
+# those of the route stage.
 dict for {name wire} $detached {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $touched $name]} {
-    odb::dbWire_destroy $wire
-    incr taken
-  } else {
-    odb::dbWire_attach $wire $net
-  }
+  odb::dbWire_destroy $wire
 }
-puts "eco: [dict size $touched] nets changed, wires of $taken nets taken out"
+puts "eco: [dict size $touched] nets changed, wires of all [dict size $detached] routed nets taken out"
 
 # detailed route
-# The router can stop on a pin without an access point (DRT-1231) on a net that no edit touched, as it did in the
-# trim of release 1.0. The wires of each net it names are taken out and the route is run again.
+# Should the router still stop on a pin without an access point (DRT-1231), the wires that it made for the nets of
+# that pin's cell are taken out and the route is run again, at most six times.
 proc take_out {names} {
   set wires 0
   foreach name $names {
@@ -217,6 +216,26 @@ proc pin_net {pin} {
   return ""
 }
 
+# the signal nets of the cell that owns a pin
+proc cell_nets {pin} {
+  set split [string last / $pin]
+  if {$split <= 0} {
+    return {}
+  }
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 set route_args [list -output_drc $::env(ECO_DRC_REPORT) -or_seed $::env(OR_SEED) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 proc route {} {
@@ -231,13 +250,13 @@ proc route {} {
       if {$net eq ""} {
         fail "detailed_route: no net found for pin $pin"
       }
-      lappend nets $net
+      lappend nets $net {*}[cell_nets $pin]
     }
     if {![llength $nets]} {
       fail "detailed_route: $message"
     }
-    if {$attempt == 3} {
-      fail "detailed_route still finds pins without access point after 3 reroutes: [lsort -unique $nets]"
+    if {$attempt == 6} {
+      fail "detailed_route still finds pins without access point after 6 reroutes: [lsort -unique $nets]"
     }
     set nets [lsort -unique $nets]
     puts "eco: DRT-1231 on [llength $nets] nets, wires of [take_out $nets] nets taken out"
