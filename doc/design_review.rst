@@ -161,7 +161,8 @@ Clock tree plan of release 1.1
 The tree plan in the specification's clock tree section was read by one
 reviewer who saw only the specification. The findings and what covers them
 are listed below. Figures come from the clock-tree trials of run r22 on
-placement parasitics. Items marked open have no covering run yet.
+placement parasitics and from the first routed build of the plan, run r23.
+Items marked open have no covering run yet or failed in r23.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +177,8 @@ placement parasitics. Items marked open have no covering run yet.
      - The skew is measured directly as largest minus smallest register
        arrival by ``scripts/clock_branches.tcl`` at SS and FF, at the tree
        stage (r22, 65.3 ps and 47.1 ps) and on fresh global routes (r22,
-       86.6 ps and 57.0 ps for the tree of trial t6)
+       86.6 ps and 57.0 ps for the tree of trial t6). On the final database
+       of r23 the clock report reads 87.0 ps at SS and 57.3 ps at FF
    * - CT-2
      - The balance is steered by the SS arrivals only, while delay buffers
        and wires scale differently to FF.
@@ -186,35 +188,40 @@ placement parasitics. Items marked open have no covering run yet.
      - The allowance for routing against the placement estimate has no
        source, and no clock edit follows routing.
      - Global route of the t6 tree in r22 (86.6 ps at SS against 97.3 ps on
-       placement parasitics). Extraction after detailed routing is open
+       placement parasitics), and the extracted final database of r23
+       (87.0 ps at SS against 65.3 ps at the tree stage of r22's t8: routing
+       and extraction added 21.7 ps against the allowance of 20 ps)
    * - CT-4
      - A macro buffer hung on the nearest register leaf could sit below a
        clock gate and stop with its enable.
      - The leaf search in ``post_cts.tcl`` stops at clock gates, so a macro
-       buffer is only hung on nets above them. The sign-off ``clocks`` and
-       ``gatesim`` checks of the final database (open for release 1.1)
+       buffer is only hung on nets above them. ``gatesim`` of r23 passes;
+       its ``clocks`` fails on register clock-pin slew only (CT-8)
    * - CT-5
      - The macro lead is taken against the mean register arrival, not the
        registers that feed each macro, and its order against the balance was
        not stated.
      - The balance runs after the macro buffers are hung and moved, which the
-       specification now states. Setup and hold of the macro pins in the
-       sign-off ``slack`` check (open for release 1.1)
+       specification now states. The sign-off ``slack`` check of r23 passes,
+       with the macro pins (setup +10.4 ps, hold +4.5 ps worst of the block)
    * - CT-6
      - A gate's clock arrives two to seven buffers ahead of its registers,
        so its enable loses that much of the cycle.
-     - The sign-off ``slack`` check includes gating setup at SS (open for
-       release 1.1)
+     - The sign-off ``slack`` check includes gating setup at SS, and passes
+       in r23
    * - CT-7
      - Nothing in the plan holds each port register within 50 ps of the
        mean.
-     - The sign-off ``clocks`` check of the final database (open for release
-       1.1). At the tree stage the branches that hold port registers are
-       reported by ``scripts/clock_branches.tcl`` (r22)
+     - The sign-off ``clocks`` check of r23: every port register within
+       33.5 ps of the mean at SS, 26.2 ps at TT and 23.3 ps at FF (0 of 989
+       over 50 ps). At the tree stage the branches that hold port registers
+       are reported by ``scripts/clock_branches.tcl`` (r22)
    * - CT-8
      - The plan sets no clock slew limit, and the 60 ps clock-pin slew at
        typical is not measured before sign-off.
-     - The sign-off ``clocks`` check (open for release 1.1)
+     - Open. The sign-off ``clocks`` check of r23 fails: 12 register clock
+       pins over 60 ps at TT, up to 69.7 ps, on four long leaf nets of the
+       free-register tree. The plan still sets no leaf length or slew limit
    * - CT-9
      - One buffer chain after the ``aclk`` port must match the ``clk`` mean
        at both SS and FF, and the ``aclk`` register count differs between
@@ -226,6 +233,10 @@ placement parasitics. Items marked open have no covering run yet.
      - Scan links between branches, and the direct register lines of
        ``mfnr_delay``, could keep the hold buffers above 5,000, and the
        balance might not converge in its rounds.
-     - Hold buffers by class from ``scripts/hold_buffers.tcl`` after the tree
-       (r22). The balance prints the skew after every round (r22). The
-       chains are stitched again after the tree
+     - Open. Hold buffers by class from ``scripts/hold_buffers.tcl`` after
+       the tree (r22: 5,953) and on the final database (r23: 8,652, over
+       5,000). ``scripts/hold_study.tcl`` (r23) finds the OCV derate below the
+       common point of two gated branches, not their skew, behind four in
+       five endpoints. The balance prints the skew after every round (r22).
+       The chains are stitched again after the tree, and the scan-shift check
+       passes on the restitched netlist (r23)

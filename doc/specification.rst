@@ -893,9 +893,25 @@ Budget
      - at most 100 ps
      - at most 60 ps
      - target
+   * - Skew on the final database, extracted wires
+     - 87.0 ps
+     - 57.3 ps
+     - run r23, clock report
+   * - Insertion delay on the final database
+     - 564.2 ps
+     - 296.9 ps
+     - run r23, clock report
 
 No clock edit follows routing. The ECO on the routed block repairs setup and
-hold only.
+hold only, and a last stage swaps cells on setup paths to a faster threshold
+voltage without touching a wire.
+
+The plan sets no limit on the wire of a leaf. In run r23, 12 register clock
+pins of the free-register tree (``clk_regs``, the 150 registers that no gate
+serves) ended over the 60 ps slew limit at TT, up to 69.7 ps, on four leaf
+nets of nine sinks each whose registers lie far apart: the leaf drivers'
+own slew was 31 ps to 36 ps, so the wire makes the rest. A limit on the
+length of the free tree's leaf nets at the clock-tree stage is open.
 
 Scan
 ====

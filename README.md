@@ -8,13 +8,12 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed GDS of release 1.0 (the clock trim on the ECO,
-runs r15 and r17). The ten macros stand in one row along the north edge (the
-reference pair, the three alternate pairs, then the distance buffer's
+The picture shows the placement of the final database of run r23, the first
+routed build of release 1.1 (not signed off), coloured by unit
+(`make layout-image`). The ten macros stand in one row along the north edge
+(the reference pair, the three alternate pairs, then the distance buffer's
 column), with the datapath below them from the input pins on the west edge to
-the output pins on the east edge. `make layout-image` now draws the placement
-coloured by unit with the macros named, and will redraw the picture from the
-first final database of release 1.1.
+the output pins on the east edge.
 
 ## Targets and results
 
@@ -96,36 +95,59 @@ changing the function. The RTL and the testbench are unchanged. In main:
   for eight rounds.
 - The scan chains are stitched again after the tree, by leaf and arrival
   (`flow/scripts/scan_restitch.tcl`).
-- The block is routed once. The ECO (`flow/scripts/eco.tcl`) repairs setup
-  and hold on extracted wires and routes only the changed nets again. No
-  clock edit follows routing, and the clock trim is gone from main.
+- The ECO (`flow/scripts/eco.tcl`) repairs setup and hold on extracted wires
+  and routes every net again from its guide. Routing only the changed nets
+  stopped twice on this block with DRT-1231 on pins of untouched flip-flops
+  (run r23). The new `vt` stage (`flow/scripts/eco_vt.tcl`) then swaps the
+  slowest logic cell of each setup path under 5 ps at SS to a faster flavour,
+  which keeps every wire. No clock edit follows routing.
 - The views have a content stamp, so `make signoff` writes them once.
 
-| Figure | Release 1.0 (r19, c59c5c1) | Release 1.1 so far |
-|---|---|---|
-| `clk` skew, largest minus smallest register arrival | 230.4 ps SS, 113.0 ps FF (routed) | 65.3 ps SS, 47.1 ps FF after the tree stage (r22, trial t8, placement parasitics) |
-| `aclk` mean minus `clk` mean | +14.6 ps SS, +7.6 ps FF (routed) | -5.3 ps SS, +0.9 ps FF after the tree stage (r22, t8) |
-| hold buffers | about 20,500 (16,791 after the tree) | 5,953 after the tree stage (r22, t8): scan 559, scan plus D 108, D 2,858, logic 2,063, macro inputs 365. The target of 5,000 is not met yet |
-| sign-off `clocks` | passes after two clock stages that follow routing | not yet run |
-| `cell_area_um2` | 16,107.4 | not yet run |
-| workload power at SS | 101.2 mW | not yet run |
-| detailed routes in the chain | three full routes | one full route and one incremental ECO route planned, not yet run |
-| clean-checkout `make signoff` at 14 threads | about 12 h over two sessions | not yet run |
+Run r23 built main in one session on a fresh machine, from a clean checkout
+of 574c521 to the sign-off run, in 3 h 41 min at 14 threads (two aborted ECO
+runs included; `runs/r23_release_1_1.rst`). The ECO's script and the `vt`
+stage changed during that run (commit 7c73336), so it was not one unchanged
+`make signoff`. Its `signoff run --record` ended in SIGNOFF FAIL on `clocks`
+alone: 12 of 16,236 register clock pins are over the 60 ps slew limit at TT
+(worst 69.7 ps), on four long leaf nets of the free-register tree. Every other
+check and every own check passed. Release 1.1 is therefore not signed off or
+tagged, and release 1.0 remains the signed-off design.
 
-The release 1.1 figures so far come from the clock-tree stage on placement
-parasitics (run r22, trial t8, the flow of commit 89b2bf6), not from a routed
-database. The tree of the commit before (e157b9f, trial t6, 97.3 ps and
-68.1 ps at the tree stage) was taken to global route in the project's build:
-no overflow, 439 more hold buffers, and 86.6 ps at SS and 57.0 ps at FF on
-the global routes. The
-route, the ECO on this flow and a clean `make signoff` have not been run, and
-release 1.0 remains the signed-off design.
+| Figure | Release 1.0 (r19, c59c5c1) | Main (r23, 7c73336) | Target of 1.1 |
+|---|---|---|---|
+| `clk` skew, largest minus smallest register arrival | 230.4 ps SS, 113.0 ps FF | 87.0 ps SS, 57.3 ps FF (clock report, final database) | met |
+| `aclk` mean minus `clk` mean | +14.6 ps SS, +7.6 ps FF | -4.9 ps SS, -0.5 ps FF | met |
+| sign-off `clocks` | passes after two clock stages that follow routing | fails: 12 clock pins over 60 ps of slew at TT, worst 69.7 ps; port registers pass (at most 33.5 ps from the mean); no clock edit after routing | missed |
+| hold buffers | about 20,500 | 8,652: scan 780, scan plus D 139, D 3,967, logic 3,293, macro inputs 473 (5,953 after the tree, 1,461 at global route, 1,238 in the ECO) | missed (5,000) |
+| `cell_area_um2` | 16,107.4 | 15,149.2 | missed (15,000) |
+| workload power at SS | 101.2 mW | 100.52 mW; idle 30.86 mW at SS, 31.05 mW at TT | met |
+| setup and hold at sign-off | +15.8 ps, +4.1 ps | +10.4 ps, +4.5 ps | kept |
+| detailed routes in the chain | three full routes | two full routes (the ECO routes every net from its guide) | missed |
+| chain at 14 threads | about 12 h over two sessions | 3 h 41 min in one session, with reservations (above) | met, to be repeated with a clean `make signoff` |
 
+Why the hold buffers stay: on the tree stage's database before its hold
+repair, four in five of the FF hold endpoints under the 10 ps margin would
+still miss with launch and capture at the same nominal arrival, and without
+the constraints' 5% OCV derates only 69 register endpoints of 2,695 would
+miss (`scripts/hold_study.tcl`, run r23). The cost is the derate on the part
+of two clock paths below their common point, since each gated branch has a
+subtree of its own from high in the tree. Hanging the gates of linked
+registers from one low tree net, shallower gated branches, and a hold margin
+set from the measured difference between the flow's extraction and sign-off's
+are the next steps; none was tried.
 
 ## Closed and open
 
 Closed for release 1.0: every target in the first table, and every check of
 `signoff run` and `--release`. Nothing stands in `signoff/pending`.
+
+Open for release 1.1 (run r23): sign-off `clocks` (12 clock pins over the
+slew limit at TT), hold buffers (8,652 against 5,000), cell area (15,149.2
+against 15,000 um2), and one full route with an incremental ECO route (two
+full routes). `signoff run --release` was not run on r23, and a clean
+`make signoff` of the current main on another machine is still to be run.
+The views in `views/` and the records in `runs/signoff.csv` are r23's, the
+build of main; the signed-off views of release 1.0 are in tag `v1.0`.
 
 Open, or checked less than in full:
 
@@ -155,18 +177,19 @@ Open, or checked less than in full:
   bench.
 - The chain of release 1.0 takes about 12 hours on 14 threads, longer than
   one working session, and relies on the content-keyed stages to resume.
-- The new ECO has been run only on a small test design, not on this block.
-  On this OpenROAD build `repair_timing` stops with RSZ-0074 on a routed
+- On this OpenROAD build `repair_timing` stops with RSZ-0074 on a routed
   database whose guides are loaded, so the ECO detaches the signal wires
-  during the repair and puts them back on the nets that did not change.
+  during the repair. The cause of the router's DRT-1231 on untouched pins in
+  the incremental ECO route is most likely its access points among kept
+  wires; it was not proven (run r23).
 - The stage keys hash the tool versions as printed, not the binaries, and
   not the sign-off procedures that the SDC sources.
 
 ## Status
 
 The signed-off database is release 1.0's: the clock trim of run r17 on the
-ECO of run r15. Main now holds the flow of release 1.1, which has been run to
-the clock-tree stage only.
+ECO of run r15. Main holds the flow of release 1.1, which was run to sign-off
+in run r23 and fails only `clocks`.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
@@ -203,12 +226,14 @@ with `read_slang`, Verilator, Icarus Verilog and KLayout, and Python 3.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state reset check, the flow through global placement, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each reruns only when the content of its inputs changes. `cts` balances the gated branches and stitches the chains again |
-| `make eco` | one round of setup and hold repair on the extracted wires of the routed database, with an incremental route of the changed nets, written as `5_4_eco.odb`; `final` takes it |
+| `make eco` | one round of setup and hold repair on the extracted wires of the routed database, then a detailed route of every net from its guide, written as `5_4_eco.odb` |
+| `make vt` | setup paths under 5 ps at SS on the ECO's extracted wires get faster threshold-voltage cells, with no wire changed, written as `5_5_eco_vt.odb`; `final` takes it |
 | `make signoff` | every stage to GDS, the full `signoff run` and the project's own checks |
 | `make views` | the hand-off views: GDS, LEF, per-corner Liberty, netlist, SPEF and SDC, written again only when the final database or a view input changes |
 | `make layout-image` | the layout picture, placement coloured by unit with the macros named |
 | `make liberty-check`, `lef-check` | the SS and FF Liberty views against the flat timing of the routed block, and the LEF against the pin plan and the die |
 | `make vt-report` | the Vt mix by unit, with leakage by Vt class at SS and TT |
 | `make idle-power` | power at SS and TT with both clocks running and no input, from a gate-level simulation of the routed netlist |
+| `scripts/hold_study.tcl` | hold endpoints of a database before hold repair, split by nominal clock skew; `HOLD_DERATE=0` and `HOLD_MARGIN` give what-ifs (run r23) |
 
 `build/` holds every result and is never committed.

@@ -1,6 +1,10 @@
 # Hand-off views
 
 Written by `make views` and `make vt-report` from the final database, and
-copied here after each sign-off run. The `[[rebuilt]]` entries of the sign-off
+copied here from the build that a sign-off run judges. The `[[rebuilt]]` entries of the sign-off
 configuration compare them with a fresh build. GDS, SPEF and the netlist are
 built, not committed.
+
+The views here are from run r23, the build of main for release 1.1, whose
+sign-off run failed on clock-pin slew only. The signed-off views of release
+1.0 are in tag `v1.0`.
