@@ -221,7 +221,9 @@ Items marked open have no covering run yet or failed in r23.
        typical is not measured before sign-off.
      - Open. The sign-off ``clocks`` check of r23 fails: 12 register clock
        pins over 60 ps at TT, up to 69.7 ps, on four long leaf nets of the
-       free-register tree. The plan still sets no leaf length or slew limit
+       free-register tree. The tree stage now splits and moves those leaves
+       at a 60 um limit (r24, tree stage only: 130.0 ps down to under
+       63.6 ps at SS on placement estimates); routed, open
    * - CT-9
      - One buffer chain after the ``aclk`` port must match the ``clk`` mean
        at both SS and FF, and the ``aclk`` register count differs between

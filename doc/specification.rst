@@ -909,9 +909,14 @@ voltage without touching a wire.
 The plan sets no limit on the wire of a leaf. In run r23, 12 register clock
 pins of the free-register tree (``clk_regs``, the 150 registers that no gate
 serves) ended over the 60 ps slew limit at TT, up to 69.7 ps, on four leaf
-nets of nine sinks each whose registers lie far apart: the leaf drivers'
-own slew was 31 ps to 36 ps, so the wire makes the rest. A limit on the
-length of the free tree's leaf nets at the clock-tree stage is open.
+nets of nine sinks or fewer whose buffers stood up to about 60 um from
+their registers: the leaf drivers' own slew was 31 ps to 36 ps, so the wire
+made the rest. The clock-tree stage now cuts a free leaf whose registers span
+more than 60 um at its widest gap, with a new BUFx8 for the far part, and
+moves each free leaf buffer that spans more than 60 um with its registers to
+their centre, ahead of the balance. At the tree stage (run r24) the worst of
+these clock pins fell from 130.0 ps to under 63.6 ps at SS on placement
+estimates; the routed figure is open.
 
 Scan
 ====

@@ -15,9 +15,10 @@ Times from the flow's logs: synthesis 2 min 40 s, floorplan 1 min, placement 5 m
 global route and its repair 12 min, detailed route 38 min (0 markers at the end, peak 38.6 GB). From the start of
 ``make route`` to the end of the route stage: about 1 h 12 min.
 
-The tree stage gave 5,953 hold buffers, the count of trial t8 of r22 on the other machine (the balance: 310 moves
-up, 212 idle buffers removed, 369 delay buffers). Its
-skew was not measured again on this build's tree-stage database; the final one is below.
+The tree stage repeats trial t8 of r22, run on the other machine, to the last digit: 5,953 hold buffers, and
+65.3 ps at SS and 47.1 ps at FF of skew on placement parasitics (``scripts/clock_branches.tcl`` on this build's
+``4_cts.odb``, measured after the run). The balance moved 310 branches up, removed 212 idle buffers and added 369
+delay buffers.
 
 Hold buffers, stage by stage
 ----------------------------

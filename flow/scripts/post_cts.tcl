@@ -186,6 +186,111 @@ for {set index 0} {$index < $macro_index} {incr index} {
   puts "post_cts: [[macro_buffer $index] getName] driven from [$net getName], lead over the clk mean (ps): [lindex $leads $index]"
 }
 
+# long leaves of the free registers
+# The 150 registers that no gate serves lie all over the block, so the tree builder's leaves of clk_regs span up to
+# 136 um. In run r23 the four longest of them (76 um to 136 um of half perimeter, seven to nine registers each)
+# gave 12 register clock pins over the 60 ps slew limit at TT on the routed wires, though their BUFx8 drivers
+# switched in 31 ps to 36 ps. The builder places a leaf buffer on its H-tree, which left some 40 um to 60 um away
+# from all of its registers. A leaf of the free tree whose registers span more than 60 um is therefore split: its
+# registers are cut in two at the widest gap along the longer side, and the far part gets a buffer of the same
+# cell of its own, placed at its centre and driven from the same net, so that both parts keep the leaf's depth. A leaf buffer
+# whose registers and itself span more than 60 um then moves to the centre of its registers. The balance below
+# measures the new leaves with the rest.
+proc leaf_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set split_limit [expr {60 * $dbu}]
+set split_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_*_clk_regs [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] \
+        && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  lassign [leaf_span $sinks] width height
+  if {$width + $height <= $split_limit} continue
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set ordered [lsort -real -index 0 [lmap iterm $sinks { list [lindex [$iterm getAvgXY] $axis] $iterm }]]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $ordered]} {incr index} {
+    set gap [expr {[lindex $ordered $index 0] - [lindex $ordered [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set far [lmap entry [lrange $ordered $cut end] { lindex $entry 1 }]
+  set leaf_buffer [$driver getInst]
+  set name leaf_split_$split_leaves
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $new_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  puts [format "post_cts: %s split (%.1f um of half perimeter), %d of %d registers on %s" [$net getName] \
+    [expr {double($width + $height) / $dbu}] [llength $far] [llength $sinks] $name]
+  incr split_leaves
+}
+puts "post_cts: $split_leaves long leaves of the free registers split"
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_*_clk_regs [$net getName]] && ![string match leaf_split_*_net [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] \
+        && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} continue
+  lassign [leaf_span [concat $sinks [list $driver]]] width height
+  if {$width + $height <= $split_limit} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set leaf_buffer [$driver getInst]
+  $leaf_buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  puts [format "post_cts: %s moved to its %d registers (%.1f um of half perimeter with them)" \
+    [$leaf_buffer getName] [llength $sinks] [expr {double($width + $height) / $dbu}]]
+  incr moved_leaves
+}
+puts "post_cts: $moved_leaves leaf buffers of the free registers moved"
+estimate_parasitics -placement
+
 # The branches are balanced with the macro buffers in place, since those load the free registers' leaves.
 source $::env(PROJECT_SCRIPTS)/clock_balance.tcl
 
