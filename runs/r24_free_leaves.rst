@@ -48,7 +48,10 @@ free tree's register clock pins at SS on placement estimates:
    hold buffers after the tree          5,953                       6,192 (scan 613, scan+D 98, D 2,988,
                                                                     logic 2,167, macro 326)
 
+The same tree was then taken through the route stage in the scratch folder at 14 threads (``do-route``): at
+global route 7,856 hold buffers (scan 713, scan+D 113, D 3,586, logic 3,019, macro 425), against 7,414 in r23.
+
 The worst slews of the free tree are now on the input pins of moved leaf buffers (up to 106.2 ps at SS on
 ``clkbuf_4_4_0_clk_regs/A``), whose parent net grew; the sign-off check reads register clock pins. The fix costs
-239 hold buffers and 5 ps of skew at SS at the tree stage. Nothing after the tree stage was run: the routed
-slew, ``clocks`` and every later figure are open, and the views and records in main are still r23's.
+239 hold buffers and 5 ps of skew at SS at the tree stage, and 442 at global route. No ECO, sign-off or
+``clocks`` run was made with it, and the views and records in main are still r23's.
