@@ -222,8 +222,8 @@ Items marked open have no covering run yet or failed in r23.
      - Open. The sign-off ``clocks`` check of r23 fails: 12 register clock
        pins over 60 ps at TT, up to 69.7 ps, on four long leaf nets of the
        free-register tree. The tree stage now splits and moves those leaves
-       at a 60 um limit (r24, tree stage only: 130.0 ps down to under
-       63.6 ps at SS on placement estimates); routed, open
+       at a 60 um limit (r24: none over 60 ps at TT on the routed wires
+       before the ECO, worst 57.3 ps); no sign-off run yet
    * - CT-9
      - One buffer chain after the ``aclk`` port must match the ``clk`` mean
        at both SS and FF, and the ``aclk`` register count differs between

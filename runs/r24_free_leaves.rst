@@ -49,9 +49,22 @@ free tree's register clock pins at SS on placement estimates:
                                                                     logic 2,167, macro 326)
 
 The same tree was then taken through the route stage in the scratch folder at 14 threads (``do-route``): at
-global route 7,856 hold buffers (scan 713, scan+D 113, D 3,586, logic 3,019, macro 425), against 7,414 in r23.
+global route 7,856 hold buffers (scan 713, scan+D 113, D 3,586, logic 3,019, macro 425), against 7,414 in r23;
+detailed route 0 markers (23,460 after iteration 0, about 50 min). The routed database before any ECO was
+extracted as the ECO does (``flow/scripts/eco_extract.tcl``) and its register clock pins read at TT with the
+typical libraries:
+
+.. code-block:: text
+
+   register clock pins at TT, routed, before the ECO     over 60 ps   worst
+   r23 (5_3_fillcell.odb, the ECO's input SPEF)          13           68.7 ps  g_alt[2].u_line.u_odd/read_pending
+   r23 final database (6_final.spef)                     12           69.7 ps  (sign-off read 12 and 69.7 ps)
+   r24 (5_3_fillcell.odb)                                0            57.3 ps  u_quad_delay/g_stage[10].stage_data_in[82]
+
+The same reading on r23's final database equals the sign-off check's, so this reading stands in for it until a
+sign-off run is made; the ECO that follows changes no clock cell.
 
 The worst slews of the free tree are now on the input pins of moved leaf buffers (up to 106.2 ps at SS on
 ``clkbuf_4_4_0_clk_regs/A``), whose parent net grew; the sign-off check reads register clock pins. The fix costs
-239 hold buffers and 5 ps of skew at SS at the tree stage, and 442 at global route. No ECO, sign-off or
-``clocks`` run was made with it, and the views and records in main are still r23's.
+239 hold buffers and 5 ps of skew at SS at the tree stage, and 442 at global route. No ECO or sign-off run was
+made with it, and the views and records in main are still r23's.

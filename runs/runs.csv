@@ -22,4 +22,4 @@ r20,scan,signoff,0.0158,,0.0041,0,0,16107,c59c5c1,signoff run --release on the r
 r21,scan,signoff,,,,,,,05cdaaf,clean make signoff of 05cdaaf at 14 threads on another machine: every stage through the ECO repeats; the clock trim does not (24112 markers after iteration 0 against 24030; setup +15.0 and hold +4.0 ps against +15.8 and +4.1); rebuilt fails; cause most likely the incremental global route in a fresh session (record of the study)
 r22,scan,cts,,,,0,,,89b2bf6,clock-tree trials at 4 to 6 threads on placement parasitics: release 1.0 tree skew 247.1 SS 120.3 FF with 16791 hold buffers; branch balance and new chains (e157b9f) 97.3 and 68.1 with 7045; balance after the macro lead (89b2bf6) 65.3 and 47.1 with 5953; the e157b9f tree at global route: no overflow and 439 more hold buffers; skew 86.6 SS 57.0 FF
 r23,scan,signoff,0.0104,,0.0045,0,0,15149,7c73336,"release 1.1 built in one session from a clean checkout of 574c521 on a fresh machine (stages run as separate make targets; the ECO route and a new vt stage changed during the run): tree 5953 hold buffers, global route +1461, ECO +1238 (8652 in all; target 5000 missed); ECO routed every net from its guide after two incremental attempts stopped with DRT-1231; vt stage 3 swaps took setup from -5.8 to +10.4 ps; clk skew 87.0 SS 57.3 FF; aclk - clk -4.9 SS -0.5 FF; signoff run --record SIGNOFF FAIL on clocks only (12 of 16236 clock pins over 60 ps slew at TT, worst 69.7 ps, four leaf nets of clk_regs); power 100.52 mW; own checks pass; hold-buffer study on the tree stage before repair"
-r24,scan,cts,,,,,,,a9beaae,"tree-stage trial of the free-register leaf fix (split at the widest gap over 60 um, leaf buffers moved to their registers) from the r23 placed database at 6 threads: worst free-tree register clock-pin slew at SS on placement estimates 130.0 ps to under 63.6 ps; skew 70.4 SS 48.1 FF (r23 tree 65.3 and 47.1); hold buffers 6192 (5953); not routed"
+r24,scan,route,,,,0,0,,a9beaae,"trial of the free-register leaf fix (split at the widest gap over 60 um, leaf buffers moved to their registers) from the r23 placed database at 6 threads: worst free-tree register clock-pin slew at SS on placement estimates 130.0 ps to under 63.6 ps; skew 70.4 SS 48.1 FF (r23 tree 65.3 and 47.1); hold buffers 6192 (5953) and 7856 at global route (7414); detailed route 0 markers; routed before the ECO at TT: 0 of 16236 register clock pins over 60 ps, worst 57.3 ps (r23: 13, 68.7 ps); no ECO or signoff run"

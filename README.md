@@ -127,12 +127,14 @@ tagged, and release 1.0 remains the signed-off design.
 
 After r23, main's clock-tree stage also splits the long leaves of the free
 registers at their widest gap and moves each leaf buffer of that tree to its
-registers (`flow/scripts/post_cts.tcl`, run r24). At the tree stage the worst
-clock-pin slew of those registers fell from 130.0 ps to under 63.6 ps at SS
-on placement estimates, for 239 more hold buffers (6,192) and 70.4 ps and
-48.1 ps of skew. Nothing after the tree stage has been run with it, so the
-views and records in main are still r23's and a build of main will differ
-from them.
+registers (`flow/scripts/post_cts.tcl`, run r24). Taken through the route
+stage in a scratch folder, its routed database before the ECO has no
+register clock pin over 60 ps at TT (worst 57.3 ps, on the flow's own
+extraction; r23's read 13 over, and the same reading on r23's final
+database equals the sign-off check). It costs hold buffers: 6,192 after the
+tree and 7,856 at global route (5,953 and 7,414 in r23). No ECO or sign-off
+run was made with it, so the views and records in main are still r23's and a
+build of main will differ from them.
 
 Why the hold buffers stay: on the tree stage's database before its hold
 repair, four in five of the FF hold endpoints under the 10 ps margin would
@@ -151,7 +153,7 @@ Closed for release 1.0: every target in the first table, and every check of
 `signoff run` and `--release`. Nothing stands in `signoff/pending`.
 
 Open for release 1.1 (run r23): sign-off `clocks` (12 clock pins over the
-slew limit at TT; the tree-stage fix of r24 is not yet routed), hold buffers (8,652 against 5,000), cell area (15,149.2
+slew limit at TT; the fix of r24 routes with none over, not yet signed off), hold buffers (8,652 against 5,000), cell area (15,149.2
 against 15,000 um2), and one full route with an incremental ECO route (two
 full routes). `signoff run --release` was not run on r23, and a clean
 `make signoff` of the current main on another machine is still to be run.
