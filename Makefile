@@ -30,9 +30,10 @@ INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/scan_swap.tcl flow/scr
   flow/scripts/pdn.tcl
 INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/scan_enable.tcl
 INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/hold_cells.tcl \
   flow/scripts/scan_restitch.tcl
-INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl
+INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl flow/scripts/pre_grt.tcl flow/scripts/hold_cells.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_cells.tcl
 INPUTS_vt := flow/scripts/eco_vt.tcl
 INPUTS_final :=
 

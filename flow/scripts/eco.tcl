@@ -108,9 +108,12 @@ foreach net [$block getNets] {
 est::set_parasitics_src placement
 
 # The margins cover the difference between this extraction and sign-off's, and the new wires.
+source $::env(PROJECT_SCRIPTS)/hold_cells.tcl
 repair_timing -setup -setup_margin 5 -verbose
 set cells_after_setup [cells]
+unset_dont_use $::hold_cells
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use $::hold_cells
 
 # added and resized cells
 proc is_buffer {master} {

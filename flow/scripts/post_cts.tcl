@@ -370,7 +370,8 @@ source $::env(PROJECT_SCRIPTS)/scan_restitch.tcl
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+source $::env(PROJECT_SCRIPTS)/hold_cells.tcl
+repair_setup_then_hold repair_timing_helper
 detailed_placement
 check_placement -verbose
 
