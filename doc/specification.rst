@@ -919,6 +919,19 @@ these clock pins fell from 130.0 ps to under 63.6 ps at SS on placement
 estimates, and on the routed wires before the ECO no register clock pin is
 over 60 ps at TT (57.3 ps); no sign-off run has been made with it.
 
+Hold repair
+-----------
+
+Hold is repaired three times: at the tree stage on placement parasitics, at
+global route on the global routes, and in the ECO on extracted wires, each to
+a margin of 10 ps at FF. Setup repair runs first with the platform's dont-use
+list. Hold repair then also has the kit's four RVT delay cells (``HB1xp67`` to
+``HB4xp67``), which the platform bars with every fractional-drive cell. At FF
+an ``HB4xp67`` gives about 40 ps for 0.102 um2, where a ``BUFx2`` gives about
+16 ps for 0.073 um2, so a fix takes fewer cells and less area. With the same
+tree the count after the tree stage fell from 6,192 to 3,981 and the area of
+the hold buffers from 451.4 um2 to 404.7 um2 (run r25).
+
 Scan
 ====
 
