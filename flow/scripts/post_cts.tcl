@@ -186,16 +186,36 @@ for {set index 0} {$index < $macro_index} {incr index} {
   puts "post_cts: [[macro_buffer $index] getName] driven from [$net getName], lead over the clk mean (ps): [lindex $leads $index]"
 }
 
-# long leaves of the free registers
+# long leaves
 # The 150 registers that no gate serves lie all over the block, so the tree builder's leaves of clk_regs span up to
 # 136 um. In run r23 the four longest of them (76 um to 136 um of half perimeter, seven to nine registers each)
 # gave 12 register clock pins over the 60 ps slew limit at TT on the routed wires, though their BUFx8 drivers
 # switched in 31 ps to 36 ps. The builder places a leaf buffer on its H-tree, which left some 40 um to 60 um away
-# from all of its registers. A leaf of the free tree whose registers span more than 60 um is therefore split: its
-# registers are cut in two at the widest gap along the longer side, and the far part gets a buffer of the same
-# cell of its own, placed at its centre and driven from the same net, so that both parts keep the leaf's depth. A leaf buffer
-# whose registers and itself span more than 60 um then moves to the centre of its registers. The balance below
-# measures the new leaves with the rest.
+# from all of its registers. With those leaves split (run r24), the sign-off run of r26 found four pins over the
+# limit, up to 60.9 ps, all on one leaf of a gated branch of the quad delay: 14 registers over 61.7 um, with the
+# BUFx12 near one end. 26 leaves of gated branches spanned more than 60 um in that build. So every leaf, gated or
+# free, whose registers span more than 60 um is split: its registers are cut in two at the widest gap along the
+# longer side, and the far part gets a buffer of the same cell of its own, placed at its centre and driven from
+# the same net, so that both parts keep the leaf's depth. A leaf buffer whose registers and itself span more than
+# 60 um then moves to the centre of its registers. The balance below measures the new leaves with the rest.
+# the registers that a clock net drives directly, or nothing for a net that also drives a clock gate
+proc leaf_registers {net} {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return {}
+    }
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
 proc leaf_span {iterms} {
   set xs {}
   set ys {}
@@ -210,17 +230,9 @@ proc leaf_span {iterms} {
 set split_limit [expr {60 * $dbu}]
 set split_leaves 0
 foreach net [$block getNets] {
-  if {![string match clknet_*_clk_regs [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] \
-        && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks $iterm
-    }
-  }
+  set sinks [leaf_registers $net]
   if {[llength $sinks] < 2} continue
+  set driver [$net getFirstOutput]
   lassign [leaf_span $sinks] width height
   if {$width + $height <= $split_limit} continue
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -259,20 +271,12 @@ foreach net [$block getNets] {
     [expr {double($width + $height) / $dbu}] [llength $far] [llength $sinks] $name]
   incr split_leaves
 }
-puts "post_cts: $split_leaves long leaves of the free registers split"
+puts "post_cts: $split_leaves long leaves split"
 set moved_leaves 0
 foreach net [$block getNets] {
-  if {![string match clknet_*_clk_regs [$net getName]] && ![string match leaf_split_*_net [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] \
-        && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks $iterm
-    }
-  }
+  set sinks [leaf_registers $net]
   if {![llength $sinks]} continue
+  set driver [$net getFirstOutput]
   lassign [leaf_span [concat $sinks [list $driver]]] width height
   if {$width + $height <= $split_limit} continue
   set sum_x 0
@@ -288,7 +292,7 @@ foreach net [$block getNets] {
     [$leaf_buffer getName] [llength $sinks] [expr {double($width + $height) / $dbu}]]
   incr moved_leaves
 }
-puts "post_cts: $moved_leaves leaf buffers of the free registers moved"
+puts "post_cts: $moved_leaves leaf buffers moved"
 estimate_parasitics -placement
 
 # The branches are balanced with the macro buffers in place, since those load the free registers' leaves.
