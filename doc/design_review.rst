@@ -161,8 +161,9 @@ Clock tree plan of release 1.1
 The tree plan in the specification's clock tree section was read by one
 reviewer who saw only the specification. The findings and what covers them
 are listed below. Figures come from the clock-tree trials of run r22 on
-placement parasitics and from the first routed build of the plan, run r23.
-Items marked open have no covering run yet or failed in r23.
+placement parasitics, from the first routed build of the plan, run r23, and
+from the clean build r26 and its successor r27. Items marked open have no
+covering run yet or failed in the latest run.
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +220,14 @@ Items marked open have no covering run yet or failed in r23.
    * - CT-8
      - The plan sets no clock slew limit, and the 60 ps clock-pin slew at
        typical is not measured before sign-off.
-     - Open. The sign-off ``clocks`` check of r23 fails: 12 register clock
-       pins over 60 ps at TT, up to 69.7 ps, on four long leaf nets of the
-       free-register tree. The tree stage now splits and moves those leaves
-       at a 60 um limit (r24: none over 60 ps at TT on the routed wires
-       before the ECO, worst 57.3 ps); no sign-off run yet
+     - The sign-off ``clocks`` check of r27 passes: the worst register
+       clock pin is at 48.5 ps at TT, 0 of 16,236 over 60 ps. r23 failed on
+       12 pins of long free-register leaves (up to 69.7 ps) and r26 on 4 pins
+       of one gated quad-delay leaf (up to 60.9 ps); the tree stage now splits
+       and moves every leaf whose registers span more than 60 um (r24, r27).
+       The limit is on the leaf's span, not a slew measured at the tree
+       stage: r26's failing leaf spanned 61.7 um, and 25 wider leaves stayed
+       under 51.4 ps
    * - CT-9
      - One buffer chain after the ``aclk`` port must match the ``clk`` mean
        at both SS and FF, and the ``aclk`` register count differs between
@@ -236,9 +240,11 @@ Items marked open have no covering run yet or failed in r23.
        ``mfnr_delay``, could keep the hold buffers above 5,000, and the
        balance might not converge in its rounds.
      - Open. Hold buffers by class from ``scripts/hold_buffers.tcl`` after
-       the tree (r22: 5,953) and on the final database (r23: 8,652, over
-       5,000). ``scripts/hold_study.tcl`` (r23) finds the OCV derate below the
+       the tree and on the final database: r23 8,652 with ``BUFx2`` alone;
+       r26 4,883 with the kit's delay cells (r25), under 5,000; r27 5,126,
+       over 5,000 again after its 26 new gated leaves.
+       ``scripts/hold_study.tcl`` (r23) finds the OCV derate below the
        common point of two gated branches, not their skew, behind four in
        five endpoints. The balance prints the skew after every round (r22).
        The chains are stitched again after the tree, and the scan-shift check
-       passes on the restitched netlist (r23)
+       passes on the restitched netlist (r23, r26)

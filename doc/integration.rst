@@ -82,13 +82,16 @@ The database before the ECO (run r11) read 537.0, 373.8 and 281.5 ps for
 ``clk`` and +17.5, +13.9 and +9.4 ps for ``aclk`` minus ``clk`` at SS, TT and
 FF.
 
-The build of release 1.1 in progress (run r23, not signed off), whose views
-stand in the project's ``views/`` folder, reads 564.2 ps at SS, 393.5 ps at
-TT and 296.9 ps at FF for ``clk``, and -4.9 ps, -0.6 ps and -0.5 ps for
-``aclk`` minus ``clk`` (clock report at SS and FF, the sign-off clock check
-at TT). Its idle power is 30.86 mW at SS and 31.05 mW at TT, and its
-workload power 100.52 mW at SS. The signed-off views of release 1.0, which
-the figures above describe, are kept in tag ``v1.0``.
+The build of release 1.1 in progress (run r27, commit ee241d0, not yet a
+clean build from RTL), whose views stand in the project's ``views/`` folder,
+reads 562.8 ps at SS, 392.4 ps at TT and 296.0 ps at FF for ``clk``, and
++1.4 ps, +4.6 ps and +4.0 ps for ``aclk`` minus ``clk`` (clock report on its
+final database at SS and FF; at TT the mean register arrivals of the sign-off
+clock check, 392.4 ps and 397.0 ps). Its workload
+power is 100.09 mW at SS. Idle power was measured on the build before it (run
+r26, the same flow without the split of gated leaves): 30.89 mW at SS and
+31.11 mW at TT, 28.19 mW of it the macros. The signed-off views of release
+1.0, which the figures above describe, are kept in tag ``v1.0``.
 
 The SoC tree must allow for these delays when it balances the block against
 its neighbours. The port budgets of the block count from the mean register

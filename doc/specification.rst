@@ -894,30 +894,31 @@ Budget
      - at most 60 ps
      - target
    * - Skew on the final database, extracted wires
-     - 87.0 ps
-     - 57.3 ps
-     - run r23, clock report
+     - 98.5 ps
+     - 62.6 ps
+     - run r27, clock report (r26: 80.7 ps and 54.4 ps)
    * - Insertion delay on the final database
-     - 564.2 ps
-     - 296.9 ps
-     - run r23, clock report
+     - 562.8 ps
+     - 296.0 ps
+     - run r27, clock report
 
 No clock edit follows routing. The ECO on the routed block repairs setup and
 hold only, and a last stage swaps cells on setup paths to a faster threshold
 voltage without touching a wire.
 
-The plan sets no limit on the wire of a leaf. In run r23, 12 register clock
-pins of the free-register tree (``clk_regs``, the 150 registers that no gate
-serves) ended over the 60 ps slew limit at TT, up to 69.7 ps, on four leaf
-nets of nine sinks or fewer whose buffers stood up to about 60 um from
-their registers: the leaf drivers' own slew was 31 ps to 36 ps, so the wire
-made the rest. The clock-tree stage now cuts a free leaf whose registers span
-more than 60 um at its widest gap, with a new BUFx8 for the far part, and
-moves each free leaf buffer that spans more than 60 um with its registers to
-their centre, ahead of the balance. At the tree stage (run r24) the worst of
-these clock pins fell from 130.0 ps to under 63.6 ps at SS on placement
-estimates, and on the routed wires before the ECO no register clock pin is
-over 60 ps at TT (57.3 ps); no sign-off run has been made with it.
+The plan first set no limit on the wire of a leaf. In run r23, 12 register
+clock pins of the free-register tree (``clk_regs``, the 150 registers that no
+gate serves) ended over the 60 ps slew limit at TT, up to 69.7 ps, on four
+leaf nets of nine sinks or fewer whose buffers stood up to about 60 um from
+their registers. With those leaves split (run r24), run r26 still had 4 pins
+over the limit, up to 60.9 ps, on one leaf of a gated quad-delay branch:
+14 registers over 61.7 um with the ``BUFx12`` near one end. The clock-tree
+stage therefore cuts every leaf, gated or free, whose registers span more than
+60 um at its widest gap, with a new buffer of the same cell for the far part
+driven from the same net, and moves each leaf buffer that spans more than
+60 um with its registers to their centre, ahead of the balance. In run r27 it
+split 33 leaves and moved 16 buffers, and the sign-off run found the worst
+register clock pin at 48.5 ps at TT.
 
 Hold repair
 -----------

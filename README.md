@@ -8,8 +8,8 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placement of the final database of run r23, the first
-routed build of release 1.1 (not signed off), coloured by unit
+The picture shows the placement of the final database of run r26, the clean
+build of release 1.1's flow at commit 031dd76, coloured by unit
 (`make layout-image`). The ten macros stand in one row along the north edge
 (the reference pair, the three alternate pairs, then the distance buffer's
 column), with the datapath below them from the input pins on the west edge to
@@ -92,73 +92,99 @@ changing the function. The RTL and the testbench are unchanged. In main:
   the plan in the specification's clock tree section). After the tree
   builder, every gated branch is measured on placement parasitics and moved as
   a whole, late branches up a level and early ones behind delay buffers,
-  for eight rounds.
+  for eight rounds. Ahead of the balance, every leaf whose registers span
+  more than 60 um is split at its widest gap, and a leaf buffer far from its
+  registers moves to their centre (`flow/scripts/post_cts.tcl`).
 - The scan chains are stitched again after the tree, by leaf and arrival
   (`flow/scripts/scan_restitch.tcl`).
+- Hold is repaired with the kit's delay cells `HB1xp67` to `HB4xp67` (RVT),
+  which the platform's dont-use list bars (`flow/scripts/hold_cells.tcl`,
+  run r25). Setup repair keeps them barred.
 - The ECO (`flow/scripts/eco.tcl`) repairs setup and hold on extracted wires
   and routes every net again from its guide. Routing only the changed nets
   stopped twice on this block with DRT-1231 on pins of untouched flip-flops
-  (run r23). The new `vt` stage (`flow/scripts/eco_vt.tcl`) then swaps the
+  (run r23). The `vt` stage (`flow/scripts/eco_vt.tcl`) then swaps the
   slowest logic cell of each setup path under 5 ps at SS to a faster flavour,
   which keeps every wire. No clock edit follows routing.
 - The views have a content stamp, so `make signoff` writes them once.
 
-Run r23 built main in one session on a fresh machine, from a clean checkout
-of 574c521 to the sign-off run, in 3 h 41 min at 14 threads (two aborted ECO
-runs included; `runs/r23_release_1_1.rst`). The ECO's script and the `vt`
-stage changed during that run (commit 7c73336), so it was not one unchanged
-`make signoff`. Its `signoff run --record` ended in SIGNOFF FAIL on `clocks`
-alone: 12 of 16,236 register clock pins are over the 60 ps slew limit at TT
-(worst 69.7 ps), on four long leaf nets of the free-register tree. Every other
-check and every own check passed. Release 1.1 is therefore not signed off or
-tagged, and release 1.0 remains the signed-off design.
+Run r26 is a clean `make signoff` of commit 031dd76 (a fresh clone, empty
+`build/` and `HOME`, 14 threads): 2 h 20 min from RTL to the end of the own
+checks, in one session, with no file changed during the run
+(`runs/r26_release_1_1.rst`). Its `signoff run` ended in SIGNOFF FAIL on two
+checks. `rebuilt` failed because the committed views were still r23's; this
+build's views are now in `views/`. `clocks` failed on 4 of 16,236 register
+clock pins over the 60 ps slew limit at TT (60.1 ps to 60.9 ps), all on one
+leaf of a gated quad-delay branch whose buffer sat 46 um from its far
+registers. Every other check and every own check passed. Commit ee241d0
+applies the leaf split of r24 to every leaf, gated or free; its build is run
+r27 (below). Release 1.1 is not signed off or tagged, and release 1.0 remains
+the signed-off design.
 
-| Figure | Release 1.0 (r19, c59c5c1) | Main (r23, 7c73336) | Target of 1.1 |
+| Figure | Release 1.0 (r19, c59c5c1) | r26 (031dd76) | Target of 1.1 |
 |---|---|---|---|
-| `clk` skew, largest minus smallest register arrival | 230.4 ps SS, 113.0 ps FF | 87.0 ps SS, 57.3 ps FF (clock report, final database) | met |
-| `aclk` mean minus `clk` mean | +14.6 ps SS, +7.6 ps FF | -4.9 ps SS, -0.5 ps FF | met |
-| sign-off `clocks` | passes after two clock stages that follow routing | fails: 12 clock pins over 60 ps of slew at TT, worst 69.7 ps; port registers pass (at most 33.5 ps from the mean); no clock edit after routing | missed |
-| hold buffers | about 20,500 | 8,652: scan 780, scan plus D 139, D 3,967, logic 3,293, macro inputs 473 (5,953 after the tree, 1,461 at global route, 1,238 in the ECO) | missed (5,000) |
-| `cell_area_um2` | 16,107.4 | 15,149.2 | missed (15,000) |
-| workload power at SS | 101.2 mW | 100.52 mW; idle 30.86 mW at SS, 31.05 mW at TT | met |
-| setup and hold at sign-off | +15.8 ps, +4.1 ps | +10.4 ps, +4.5 ps | kept |
+| `clk` skew, largest minus smallest register arrival | 230.4 ps SS, 113.0 ps FF | 80.7 ps SS, 54.4 ps FF (clock report, final database) | met |
+| `aclk` mean minus `clk` mean | +14.6 ps SS, +7.6 ps FF | -2.5 ps SS, +1.7 ps FF | met |
+| sign-off `clocks` | passes after two clock stages that follow routing | fails: 4 clock pins over 60 ps of slew at TT, worst 60.9 ps; port registers pass (at most 29.8 ps from the mean); no clock edit after routing | missed |
+| hold buffers | about 20,500 | 4,883: scan 539, scan plus D 57, D 2,405, logic 1,778, macro inputs 104 (3,981 after the tree, 639 at global route, 263 in the ECO) | met |
+| `cell_area_um2` | 16,107.4 | 15,015 (15,015.5) | missed by 15.5 um2 (15,000) |
+| workload power at SS | 101.2 mW | 100.01 mW; idle 30.89 mW at SS, 31.11 mW at TT | met |
+| setup and hold at sign-off | +15.8 ps, +4.1 ps | +9.8 ps, +6.1 ps | kept |
 | detailed routes in the chain | three full routes | two full routes (the ECO routes every net from its guide) | missed |
-| chain at 14 threads | about 12 h over two sessions | 3 h 41 min in one session, with reservations (above) | met, to be repeated with a clean `make signoff` |
+| clean `make signoff` at 14 threads | about 12 h over two sessions | 2 h 20 min in one session | met |
 
-After r23, main's clock-tree stage also splits the long leaves of the free
-registers at their widest gap and moves each leaf buffer of that tree to its
-registers (`flow/scripts/post_cts.tcl`, run r24). Taken through the route
-stage in a scratch folder, its routed database before the ECO has no
-register clock pin over 60 ps at TT (worst 57.3 ps, on the flow's own
-extraction; r23's read 13 over, and the same reading on r23's final
-database equals the sign-off check). It costs hold buffers: 6,192 after the
-tree and 7,856 at global route (5,953 and 7,414 in r23). No ECO or sign-off
-run was made with it, so the views and records in main are still r23's and a
-build of main will differ from them.
+Run r27 built commit ee241d0 (every long leaf split) in the clone of r26,
+which kept r26's synthesis, floorplan and placement, since their stage keys
+are the same: the tree, both routes, the ECO, the views and `signoff run`
+(`runs/r27_every_leaf.rst`). `clocks` now passes: the worst register clock
+pin is at 48.5 ps at TT (0 of 16,236 over 60 ps) and every port register is
+within 31.1 ps of the mean. The 26 new leaves of gated branches cost 243 hold
+buffers and 30 um2 on the final database.
 
-Why the hold buffers stay: on the tree stage's database before its hold
-repair, four in five of the FF hold endpoints under the 10 ps margin would
-still miss with launch and capture at the same nominal arrival, and without
-the constraints' 5% OCV derates only 69 register endpoints of 2,695 would
-miss (`scripts/hold_study.tcl`, run r23). The cost is the derate on the part
-of two clock paths below their common point, since each gated branch has a
-subtree of its own from high in the tree. Hanging the gates of linked
-registers from one low tree net, shallower gated branches, and a hold margin
-set from the measured difference between the flow's extraction and sign-off's
-are the next steps; none was tried.
+| Figure | r27 (ee241d0) | Target of 1.1 |
+|---|---|---|
+| `clk` skew, largest minus smallest register arrival | 98.5 ps SS, 62.6 ps FF (clock report, final database; 68.6 and 50.5 ps at the tree stage) | met at SS, missed by 2.6 ps at FF (60) |
+| `aclk` mean minus `clk` mean | +1.4 ps SS, +4.0 ps FF | met |
+| sign-off `clocks` | passes: clock-pin slew at most 48.5 ps at TT; port registers at most 31.1 ps from the mean at SS, 27.0 at TT, 24.1 at FF; no clock edit after routing | met |
+| hold buffers | 5,126: scan 493, scan plus D 77, D 2,360, logic 2,088, macro inputs 108 (4,342 after the tree, 567 more at global route, 217 in the ECO) | missed by 126 (5,000) |
+| `cell_area_um2` | 15,045 (15,045.4) | missed by 45 um2 (15,000) |
+| workload power at SS | 100.09 mW | met |
+| setup and hold at sign-off | +11.3 ps, +7.8 ps | kept |
+| detailed routes in the chain | two full routes | missed |
+| chain | not a clean build: stages up to placement from r26 | to be run clean |
+
+On r27's build, with its views committed (fb2255f), `signoff run --record`
+gave SIGNOFF PASS with 29 checks passed (lock 3 of 3, `rebuilt` 5 of 5;
+`runs/signoff.csv` written), and `signoff run --release` was started on the same build; it had passed
+every check it had finished (27, lock and `rebuilt` among them) when this
+was committed, and its verdict is not recorded here.
+Release 1.1 is not tagged yet: its done-when asks for one clean `make
+signoff` from RTL in one session, and r27 took synthesis, floorplan and
+placement from r26's clone. That run (about 2 h 25 min, going by r26) is the
+next step; if it passes, `v1.1` goes on its commit.
+
+Why the hold buffers stay where they do: on the tree stage's database before
+its hold repair, four in five of the FF hold endpoints under the 10 ps margin
+would still miss with launch and capture at the same nominal arrival, and
+without the constraints' 5% OCV derates only 69 register endpoints of 2,695
+would miss (`scripts/hold_study.tcl`, run r23). The cost is the derate on the
+part of two clock paths below their common point, since each gated branch
+has a subtree of its own from high in the tree. The delay cells (r25) cut the
+count by about two fifths for the same tree, not the cause.
 
 ## Closed and open
 
 Closed for release 1.0: every target in the first table, and every check of
 `signoff run` and `--release`. Nothing stands in `signoff/pending`.
 
-Open for release 1.1 (run r23): sign-off `clocks` (12 clock pins over the
-slew limit at TT; the fix of r24 routes with none over, not yet signed off), hold buffers (8,652 against 5,000), cell area (15,149.2
-against 15,000 um2), and one full route with an incremental ECO route (two
-full routes). `signoff run --release` was not run on r23, and a clean
-`make signoff` of the current main on another machine is still to be run.
-The views in `views/` and the records in `runs/signoff.csv` are r23's, the
-build of main; the signed-off views of release 1.0 are in tag `v1.0`.
+Open for release 1.1 (run r27): a clean `make signoff` of the commit from RTL
+in one session (r27 reused r26's first three stages), then the tag `v1.1`;
+`clk` skew at FF on the final database (62.6 ps against 60 ps); hold buffers
+(5,126 against 5,000; r26 had 4,883 before its gated leaves were split); cell
+area (15,045 against 15,000 um2); and one full route with an incremental ECO
+route (the ECO still routes every net from its guide, so the chain holds two
+full routes). The views in `views/` and `runs/signoff.csv` are r27's; the
+signed-off views of release 1.0 are in tag `v1.0`.
 
 Open, or checked less than in full:
 
@@ -198,9 +224,10 @@ Open, or checked less than in full:
 
 ## Status
 
-The signed-off database is release 1.0's: the clock trim of run r17 on the
-ECO of run r15. Main holds the flow of release 1.1, which was run to sign-off
-in run r23 and fails only `clocks`.
+The tagged, signed-off release is 1.0: the clock trim of run r17 on the ECO
+of run r15. Main holds the flow of release 1.1, whose build r27 passes
+`signoff run` and `--record` (and see the release run above) but is not yet a
+clean build from RTL.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
