@@ -8,8 +8,8 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
-The picture shows the placement of the final database of run r26, the clean
-build of release 1.1's flow at commit 031dd76, coloured by unit
+The picture shows the placement of the final database of run r27, the build
+of release 1.1's flow at commit ee241d0, coloured by unit
 (`make layout-image`). The ten macros stand in one row along the north edge
 (the reference pair, the three alternate pairs, then the distance buffer's
 column), with the datapath below them from the input pins on the west edge to
