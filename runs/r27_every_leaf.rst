@@ -89,8 +89,8 @@ clone's own checks ran:
    (lock 3 of 3, rebuilt 5 of 5; runs/signoff.csv written)
 
    signoff run signoff/sucrose_mfnr.toml --release --out build/signoff/release -j 8
-   not finished when this record was committed: lock 3 of 3, rebuilt 5 of 5 and 25 more checks had passed,
-   none had failed; drc, rtl, mutants and faults were still running
+   SIGNOFF PASS sucrose_mfnr: 31 passed; not applicable: frozen, antenna, levels
+   (lock 3 of 3, rebuilt 5 of 5, faults 6 of 6, record 16 of 16; ended 06:40)
 
 Own checks in the clone's ``make signoff``, on this final database: four-state, scan shift (8 chains), Vt mix
 (0.5% SLVT, 81.5% RVT), clock report, Liberty check (SS and FF within 2.0 ps) and LEF check (396 pins) all

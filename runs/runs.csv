@@ -25,4 +25,4 @@ r23,scan,signoff,0.0104,,0.0045,0,0,15149,7c73336,"release 1.1 built in one sess
 r24,scan,route,,,,0,0,,a9beaae,"trial of the free-register leaf fix (split at the widest gap over 60 um, leaf buffers moved to their registers) from the r23 placed database at 6 threads: worst free-tree register clock-pin slew at SS on placement estimates 130.0 ps to under 63.6 ps; skew 70.4 SS 48.1 FF (r23 tree 65.3 and 47.1); hold buffers 6192 (5953) and 7856 at global route (7414); detailed route 0 markers; routed before the ECO at TT: 0 of 16236 register clock pins over 60 ps, worst 57.3 ps (r23: 13, 68.7 ps); no ECO or signoff run"
 r25,scan,grt,,,,0,,14989,031dd76,"trial of hold repair with the kit's delay cells (HB1xp67 to HB4xp67, RVT) from the r23 placed database at 2 threads: hold buffers after the tree 3981 (404.7 um2) against 6192 (451.4 um2) with BUFx2 alone, 4620 at global route against 7856; the same tree cell for cell; pin access finds every pin"
 r26,scan,signoff,0.0098,,0.0061,0,0,15015,031dd76,"clean make signoff of 031dd76 in one session at 14 threads, 2 h 20 min: clk skew 80.7 SS 54.4 FF; aclk - clk -2.5 SS +1.7 FF; hold buffers 4883 (3981 tree, 639 global route, 263 ECO); power 100.01 mW; idle 30.89 SS 31.11 TT; SIGNOFF FAIL on rebuilt (views were r23's) and clocks (4 of 16236 clock pins over 60 ps at TT, worst 60.87 ps, one gated quad-delay leaf of 61.7 um); own checks pass"
-r27,scan,signoff,0.0113,,0.0078,0,0,15045,ee241d0,"every leaf over 60 um split (33 leaves, 26 gated) in r26's clone, stages to placement from r26 (same keys): clk skew 98.5 SS 62.6 FF; aclk - clk +1.4 SS +4.0 FF; hold buffers 5126 (4342 tree, 567 global route, 217 ECO); clock-pin slew at most 48.5 ps at TT; make signoff's run failed on rebuilt only (views then committed); signoff run --record SIGNOFF PASS with 29 checks (lock 3 of 3, rebuilt 5 of 5); --release not finished at commit; own checks pass"
+r27,scan,signoff,0.0113,,0.0078,0,0,15045,ee241d0,"every leaf over 60 um split (33 leaves, 26 gated) in r26's clone, stages to placement from r26 (same keys): clk skew 98.5 SS 62.6 FF; aclk - clk +1.4 SS +4.0 FF; hold buffers 5126 (4342 tree, 567 global route, 217 ECO); clock-pin slew at most 48.5 ps at TT; make signoff's run failed on rebuilt only (views then committed); signoff run --record SIGNOFF PASS with 29 checks (lock 3 of 3, rebuilt 5 of 5); --release SIGNOFF PASS with 31 checks (faults 6 of 6, record 16 of 16); own checks pass"

@@ -155,9 +155,9 @@ buffers and 30 um2 on the final database.
 
 On r27's build, with its views committed (fb2255f), `signoff run --record`
 gave SIGNOFF PASS with 29 checks passed (lock 3 of 3, `rebuilt` 5 of 5;
-`runs/signoff.csv` written), and `signoff run --release` was started on the same build; it had passed
-every check it had finished (27, lock and `rebuilt` among them) when this
-was committed, and its verdict is not recorded here.
+`runs/signoff.csv` written), and `signoff run --release` on the same build gave SIGNOFF PASS with 31
+checks passed (frozen, antenna and levels not applicable; `faults` 6 of 6,
+`record` 16 of 16).
 Release 1.1 is not tagged yet: its done-when asks for one clean `make
 signoff` from RTL in one session, and r27 took synthesis, floorplan and
 placement from r26's clone. That run (about 2 h 25 min, going by r26) is the
@@ -226,7 +226,7 @@ Open, or checked less than in full:
 
 The tagged, signed-off release is 1.0: the clock trim of run r17 on the ECO
 of run r15. Main holds the flow of release 1.1, whose build r27 passes
-`signoff run` and `--record` (and see the release run above) but is not yet a
+`signoff run`, `--record` and `--release` but is not yet a
 clean build from RTL.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
