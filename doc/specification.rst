@@ -912,13 +912,19 @@ gate serves) ended over the 60 ps slew limit at TT, up to 69.7 ps, on four
 leaf nets of nine sinks or fewer whose buffers stood up to about 60 um from
 their registers. With those leaves split (run r24), run r26 still had 4 pins
 over the limit, up to 60.9 ps, on one leaf of a gated quad-delay branch:
-14 registers over 61.7 um with the ``BUFx12`` near one end. The clock-tree
-stage therefore cuts every leaf, gated or free, whose registers span more than
-60 um at its widest gap, with a new buffer of the same cell for the far part
-driven from the same net, and moves each leaf buffer that spans more than
-60 um with its registers to their centre, ahead of the balance. In run r27 it
-split 33 leaves and moved 16 buffers, and the sign-off run found the worst
-register clock pin at 48.5 ps at TT.
+14 registers over 61.7 um with the ``BUFx12`` near one end; the next worst
+leaf of r26 read 51.4 ps. Run r27 cut every leaf, gated or free, whose
+registers span more than 60 um: 33 leaves, 26 of them gated. It passed the
+limit (48.5 ps at TT), but the gated splits cost 243 hold buffers on the final
+database and raised the skew from 80.7 ps to 98.5 ps at SS and from 54.4 ps
+to 62.6 ps at FF, since registers that shared a leaf then share only the net
+above it. The clock-tree stage therefore cuts only the leaves of the free
+registers whose registers span more than 60 um, at the widest gap, with a new
+buffer of the same cell for the far part driven from the same net. It then
+moves every leaf buffer, gated or free, that spans more than 60 um with its
+registers to their centre, ahead of the balance. In a trial of this rule on
+r26's placement (run r29) it split 7 leaves and moved 35 buffers, and the tree
+stage ended with 4,008 hold buffers, against 4,342 in r27.
 
 Hold repair
 -----------
