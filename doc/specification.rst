@@ -939,6 +939,40 @@ an ``HB4xp67`` gives about 40 ps for 0.102 um2, where a ``BUFx2`` gives about
 tree the count after the tree stage fell from 6,192 to 3,981 and the area of
 the hold buffers from 451.4 um2 to 404.7 um2 (run r25).
 
+Hold repair takes the largest delay cell for each fix, and most fixes need
+less: on the final database of run r27 all but 56 of the 5,126 hold buffers
+were ``HB4xp67``. So the ECO, before its own repair, tries every ``HB4xp67``
+hold buffer of the earlier stages as ``HB1xp67``, ``HB2xp67`` and
+``HB3xp67`` in that order, and keeps the first that holds these limits at
+every corner on the extracted wires:
+
+- hold slack of at least 10 ps, or what it had if that was less, on every path
+  through the buffer and through its driver (the smaller input pin speeds up
+  the driver's other loads);
+- setup slack of at least 5 ps, or what it had if that was less, on the same
+  paths;
+- a transition of at most 160 ps, half of the library's limit, at the
+  buffer's output and at its loads.
+
+The sizing runs while every net still has its extracted wires. A resized
+cell's nets are estimated from the placement at the next repair, and a trial
+that sized the buffers after the repair read hold at FF 15 ps apart from a
+session that read the extracted wires alone. The route of the ECO lays every
+wire anew, so the narrower cells cost no extra routing.
+
+Two trials outside the flow, on the databases of run r27:
+
+- On the routed database, as the ECO's first step: 4,644 of the 4,853
+  ``HB4xp67`` became smaller cells (3,241 ``HB1xp67``, 1,003 ``HB2xp67``, 400
+  ``HB3xp67``) with worst setup and hold unchanged (-17.3 ps at SS, -2.5 ps
+  at FF, before repair). The ECO's repair then found the same 221 hold
+  misses as in r27 and inserted as many buffers, and the cell area before its
+  route was 14,868.6 um2, against 15,045.4 um2 on r27's final database.
+- On the final database and its extracted wires: 4,879 of the 5,070 became
+  smaller, the hold buffers' area fell from 521.5 um2 to 334.5 um2, and a
+  fresh timing session of the written database read the same worst setup
+  (+11.3 ps at SS) and hold (+7.8 ps at FF).
+
 Scan
 ====
 
