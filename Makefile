@@ -33,7 +33,7 @@ INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
   flow/scripts/hold_cells.tcl \
   flow/scripts/scan_restitch.tcl
 INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl flow/scripts/pre_grt.tcl flow/scripts/hold_cells.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_cells.tcl flow/scripts/hold_sizing.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_cells.tcl
 INPUTS_vt := flow/scripts/eco_vt.tcl
 INPUTS_final :=
 
@@ -97,9 +97,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	cp $< $@
 
 # timing ECO on the routed database
-# One round of setup and hold repair on extracted wires and the sizing of the hold buffers, then a detailed route of
-# every net from its guide (the incremental route of the changed nets stopped on pins without access point: see
-# flow/scripts/eco.tcl).
+# One round of setup and hold repair on extracted wires, then a detailed route of every net from its guide (the
+# incremental route of the changed nets stopped on pins without access point: see flow/scripts/eco.tcl).
 LOGS := $(WORK_HOME)/logs/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM_NAME)/$(DESIGN)/$(FLOW_VARIANT)
 ECO_ENV = FLOW_VARS=$(OBJECTS)/vars.tcl NUM_CORES=$(NUM_CORES) ECO_INPUT=$(RESULTS)/5_3_fillcell.odb \

@@ -912,19 +912,13 @@ gate serves) ended over the 60 ps slew limit at TT, up to 69.7 ps, on four
 leaf nets of nine sinks or fewer whose buffers stood up to about 60 um from
 their registers. With those leaves split (run r24), run r26 still had 4 pins
 over the limit, up to 60.9 ps, on one leaf of a gated quad-delay branch:
-14 registers over 61.7 um with the ``BUFx12`` near one end; the next worst
-leaf of r26 read 51.4 ps. Run r27 cut every leaf, gated or free, whose
-registers span more than 60 um: 33 leaves, 26 of them gated. It passed the
-limit (48.5 ps at TT), but the gated splits cost 243 hold buffers on the final
-database and raised the skew from 80.7 ps to 98.5 ps at SS and from 54.4 ps
-to 62.6 ps at FF, since registers that shared a leaf then share only the net
-above it. The clock-tree stage therefore cuts only the leaves of the free
-registers whose registers span more than 60 um, at the widest gap, with a new
-buffer of the same cell for the far part driven from the same net. It then
-moves every leaf buffer, gated or free, that spans more than 60 um with its
-registers to their centre, ahead of the balance. In a trial of this rule on
-r26's placement (run r29) it split 7 leaves and moved 35 buffers, and the tree
-stage ended with 4,008 hold buffers, against 4,342 in r27.
+14 registers over 61.7 um with the ``BUFx12`` near one end. The clock-tree
+stage therefore cuts every leaf, gated or free, whose registers span more than
+60 um at its widest gap, with a new buffer of the same cell for the far part
+driven from the same net, and moves each leaf buffer that spans more than
+60 um with its registers to their centre, ahead of the balance. In run r27 it
+split 33 leaves and moved 16 buffers, and the sign-off run found the worst
+register clock pin at 48.5 ps at TT.
 
 Hold repair
 -----------
@@ -938,40 +932,6 @@ an ``HB4xp67`` gives about 40 ps for 0.102 um2, where a ``BUFx2`` gives about
 16 ps for 0.073 um2, so a fix takes fewer cells and less area. With the same
 tree the count after the tree stage fell from 6,192 to 3,981 and the area of
 the hold buffers from 451.4 um2 to 404.7 um2 (run r25).
-
-Hold repair takes the largest delay cell for each fix, and most fixes need
-less: on the final database of run r27 all but 56 of the 5,126 hold buffers
-were ``HB4xp67``. So the ECO, before its own repair, tries every ``HB4xp67``
-hold buffer of the earlier stages as ``HB1xp67``, ``HB2xp67`` and
-``HB3xp67`` in that order, and keeps the first that holds these limits at
-every corner on the extracted wires:
-
-- hold slack of at least 10 ps, or what it had if that was less, on every path
-  through the buffer and through its driver (the smaller input pin speeds up
-  the driver's other loads);
-- setup slack of at least 5 ps, or what it had if that was less, on the same
-  paths;
-- a transition of at most 160 ps, half of the library's limit, at the
-  buffer's output and at its loads.
-
-The sizing runs while every net still has its extracted wires. A resized
-cell's nets are estimated from the placement at the next repair, and a trial
-that sized the buffers after the repair read hold at FF 15 ps apart from a
-session that read the extracted wires alone. The route of the ECO lays every
-wire anew, so the narrower cells cost no extra routing.
-
-Two trials outside the flow, on the databases of run r27:
-
-- On the routed database, as the ECO's first step: 4,644 of the 4,853
-  ``HB4xp67`` became smaller cells (3,241 ``HB1xp67``, 1,003 ``HB2xp67``, 400
-  ``HB3xp67``) with worst setup and hold unchanged (-17.3 ps at SS, -2.5 ps
-  at FF, before repair). The ECO's repair then found the same 221 hold
-  misses as in r27 and inserted as many buffers, and the cell area before its
-  route was 14,868.6 um2, against 15,045.4 um2 on r27's final database.
-- On the final database and its extracted wires: 4,879 of the 5,070 became
-  smaller, the hold buffers' area fell from 521.5 um2 to 334.5 um2, and a
-  fresh timing session of the written database read the same worst setup
-  (+11.3 ps at SS) and hold (+7.8 ps at FF).
 
 Scan
 ====

@@ -88,20 +88,6 @@ estimate_parasitics -placement
 extract $::env(ECO_INPUT) [file rootname $::env(ECO_SPEF)]_input.spef
 report "before the ECO"
 
-# The hold buffers of the earlier stages take the smallest delay cell that keeps the margins on the extracted
-# wires (flow/scripts/hold_sizing.tcl). The sizing comes before the repair, while every net has its extracted
-# wires: a resized cell's nets are estimated from the placement at the next repair, and a trial that sized the
-# buffers after the repair read the fast corner's hold 15 ps apart from a session that read the SPEF alone. The
-# estimate and the SPEF are therefore read again after it. The route below takes every wire anew, so the narrower
-# cells cost no extra routing.
-source $::env(PROJECT_SCRIPTS)/hold_sizing.tcl
-size_hold_buffers 10 5 160
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_input.spef
-}
-report "after the sizing"
-
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40

@@ -191,15 +191,13 @@ for {set index 0} {$index < $macro_index} {incr index} {
 # 136 um. In run r23 the four longest of them (76 um to 136 um of half perimeter, seven to nine registers each)
 # gave 12 register clock pins over the 60 ps slew limit at TT on the routed wires, though their BUFx8 drivers
 # switched in 31 ps to 36 ps. The builder places a leaf buffer on its H-tree, which left some 40 um to 60 um away
-# from all of its registers. A leaf of the free tree whose registers span more than 60 um is therefore split: its
-# registers are cut in two at the widest gap along the longer side, and the far part gets a buffer of the same
-# cell of its own, placed at its centre and driven from the same net, so that both parts keep the leaf's depth.
-# Every leaf buffer, gated or free, whose registers and itself span more than 60 um then moves to the centre of its
-# registers. Leaves of gated branches are moved, not split: in run r26 one of them failed the limit (up to 60.9 ps
-# at TT on the routed wires, 14 registers over 61.7 um with the BUFx12 near one end) and the next worst read 51.4 ps,
-# and splitting all 26 gated leaves over 60 um (run r27) cost 243 hold buffers and 18 ps of skew at SS, since
-# registers that shared a leaf then share only the net above it. The balance below measures the new leaves with
-# the rest.
+# from all of its registers. With those leaves split (run r24), the sign-off run of r26 found four pins over the
+# limit, up to 60.9 ps, all on one leaf of a gated branch of the quad delay: 14 registers over 61.7 um, with the
+# BUFx12 near one end. 26 leaves of gated branches spanned more than 60 um in that build. So every leaf, gated or
+# free, whose registers span more than 60 um is split: its registers are cut in two at the widest gap along the
+# longer side, and the far part gets a buffer of the same cell of its own, placed at its centre and driven from
+# the same net, so that both parts keep the leaf's depth. A leaf buffer whose registers and itself span more than
+# 60 um then moves to the centre of its registers. The balance below measures the new leaves with the rest.
 # the registers that a clock net drives directly, or nothing for a net that also drives a clock gate
 proc leaf_registers {net} {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
@@ -232,7 +230,6 @@ proc leaf_span {iterms} {
 set split_limit [expr {60 * $dbu}]
 set split_leaves 0
 foreach net [$block getNets] {
-  if {![string match clknet_*_clk_regs [$net getName]]} continue
   set sinks [leaf_registers $net]
   if {[llength $sinks] < 2} continue
   set driver [$net getFirstOutput]
