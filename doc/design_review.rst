@@ -242,7 +242,10 @@ covering run yet or failed in the latest run.
      - Open. Hold buffers by class from ``scripts/hold_buffers.tcl`` after
        the tree and on the final database: r23 8,652 with ``BUFx2`` alone;
        r26 4,883 with the kit's delay cells (r25), under 5,000; r27 5,126,
-       over 5,000 again after its 26 new gated leaves.
+       over 5,000 again after its 26 new gated leaves; r28, the clean build
+       of release 1.1, 5,126; r30, with gated leaves moved and the hold
+       buffers sized in the ECO, 4,971, but it failed sign-off hold on paths
+       from input ports and was taken out (``runs/r30_clean_build.rst``).
        ``scripts/hold_study.tcl`` (r23) finds the OCV derate below the
        common point of two gated branches, not their skew, behind four in
        five endpoints. The balance prints the skew after every round (r22).

@@ -82,9 +82,9 @@ The database before the ECO (run r11) read 537.0, 373.8 and 281.5 ps for
 ``clk`` and +17.5, +13.9 and +9.4 ps for ``aclk`` minus ``clk`` at SS, TT and
 FF.
 
-The build of release 1.1 in progress (run r27, commit ee241d0, not yet a
-clean build from RTL), whose views stand in the project's ``views/`` folder,
-reads 562.8 ps at SS, 392.4 ps at TT and 296.0 ps at FF for ``clk``, and
+Release 1.1 (tag ``v1.1``), whose views stand in the project's ``views/``
+folder, reads on the final database of run r27, which its clean build r28
+repeats at every checkpoint, 562.8 ps at SS, 392.4 ps at TT and 296.0 ps at FF for ``clk``, and
 +1.4 ps, +4.6 ps and +4.0 ps for ``aclk`` minus ``clk`` (clock report on its
 final database at SS and FF; at TT the mean register arrivals of the sign-off
 clock check, 392.4 ps and 397.0 ps). Its workload

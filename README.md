@@ -9,7 +9,8 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 ![layout](doc/layout.png)
 
 The picture shows the placement of the final database of run r27, the build
-of release 1.1's flow at commit ee241d0, coloured by unit
+of release 1.1's flow at commit ee241d0, whose figures the clean build r28 of
+release 1.1 repeats at every checkpoint; coloured by unit
 (`make layout-image`). The ten macros stand in one row along the north edge
 (the reference pair, the three alternate pairs, then the distance buffer's
 column), with the datapath below them from the input pins on the west edge to
@@ -83,10 +84,34 @@ proven. Most likely the trim routes from guides made by an incremental global
 route in a fresh session, where the installed OpenROAD orders some nets by
 memory address (`runs/r21_trim_repeat.rst`).
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 recovers the area and power of the clock tree of 1.0 without
-changing the function. The RTL and the testbench are unchanged. In main:
+Release 1.1 is commit 12b7efd, tagged `v1.1`. It recovers area and power of
+release 1.0's clock tree without changing the function: the RTL and the
+testbench are unchanged, and the tree is built to plan at its own stage with
+no clock edit after routing.
+
+- Run r28: a fresh clone of 12b7efd with an empty `build/` and `HOME` ran
+  `make signoff` at 14 threads in 2 h 26 min, in one session: every stage
+  from RTL to GDS, the views, the full `signoff run` (SIGNOFF PASS, 29 checks
+  passed; lock, frozen, antenna, levels and faults not applicable) and every
+  own check (four-state, scan shift through 8 chains, Vt mix, clock report,
+  Liberty check, LEF check). `rebuilt` passed 5 of 5: the committed views
+  equal the build (`runs/r28_clean_build.rst`).
+- r28 repeats run r27, built in another clone, at every checkpoint: hold
+  buffers at each stage, the router's markers of both detailed routes, slack
+  and the views.
+- `signoff run --release` on r28's build from the project's folder at
+  commit dd423d4, whose flow files equal 12b7efd's: see the release line of
+  `runs/r28_clean_build.rst`. On r27's build (the same views and figures)
+  it gave SIGNOFF PASS with 31 checks passed (lock 3 of 3, `faults` 6 of 6,
+  `record` 16 of 16), and `--record` wrote `runs/signoff.csv`.
+- To build it again: `git checkout v1.1`, then `make signoff` with an empty
+  `build/`. To build release 1.0: `git checkout v1.0`, then `make signoff`;
+  the tag keeps its own flow (`eco.tcl` with `eco_clock.tcl`, and
+  `trim.tcl`).
+
+What the flow of 1.1 does:
 
 - The tree is balanced at the clock-tree stage (`flow/scripts/clock_balance.tcl`,
   the plan in the specification's clock tree section). After the tree
@@ -108,60 +133,45 @@ changing the function. The RTL and the testbench are unchanged. In main:
   which keeps every wire. No clock edit follows routing.
 - The views have a content stamp, so `make signoff` writes them once.
 
-Run r26 is a clean `make signoff` of commit 031dd76 (a fresh clone, empty
-`build/` and `HOME`, 14 threads): 2 h 20 min from RTL to the end of the own
-checks, in one session, with no file changed during the run
-(`runs/r26_release_1_1.rst`). Its `signoff run` ended in SIGNOFF FAIL on two
-checks. `rebuilt` failed because the committed views were still r23's; this
-build's views are now in `views/`. `clocks` failed on 4 of 16,236 register
-clock pins over the 60 ps slew limit at TT (60.1 ps to 60.9 ps), all on one
-leaf of a gated quad-delay branch whose buffer sat 46 um from its far
-registers. Every other check and every own check passed. Commit ee241d0
-applies the leaf split of r24 to every leaf, gated or free; its build is run
-r27 (below). Release 1.1 is not signed off or tagged, and release 1.0 remains
-the signed-off design.
-
-| Figure | Release 1.0 (r19, c59c5c1) | r26 (031dd76) | Target of 1.1 |
+| Figure | Release 1.0 (r19, c59c5c1) | Release 1.1 (r28, 12b7efd) | Target of 1.1 |
 |---|---|---|---|
-| `clk` skew, largest minus smallest register arrival | 230.4 ps SS, 113.0 ps FF | 80.7 ps SS, 54.4 ps FF (clock report, final database) | met |
-| `aclk` mean minus `clk` mean | +14.6 ps SS, +7.6 ps FF | -2.5 ps SS, +1.7 ps FF | met |
-| sign-off `clocks` | passes after two clock stages that follow routing | fails: 4 clock pins over 60 ps of slew at TT, worst 60.9 ps; port registers pass (at most 29.8 ps from the mean); no clock edit after routing | missed |
-| hold buffers | about 20,500 | 4,883: scan 539, scan plus D 57, D 2,405, logic 1,778, macro inputs 104 (3,981 after the tree, 639 at global route, 263 in the ECO) | met |
-| `cell_area_um2` | 16,107.4 | 15,015 (15,015.5) | missed by 15.5 um2 (15,000) |
-| workload power at SS | 101.2 mW | 100.01 mW; idle 30.89 mW at SS, 31.11 mW at TT | met |
-| setup and hold at sign-off | +15.8 ps, +4.1 ps | +9.8 ps, +6.1 ps | kept |
+| `clk` skew, largest minus smallest register arrival (clock report, final database) | 230.4 ps SS, 113.0 ps FF | 98.5 ps SS, 62.6 ps FF | met at SS (100); missed by 2.6 ps at FF (60) |
+| `aclk` mean minus `clk` mean | +14.6 ps SS, +7.6 ps FF | +1.4 ps SS, +4.0 ps FF | met (20) |
+| sign-off `clocks` | passes after two clock stages that follow routing | passes with the tree of the clock-tree stage: clock-pin slew at most 48.5 ps at TT, port registers at most 31.1 ps from the mean at SS; no clock edit after routing | met |
+| hold buffers | about 20,500 | 5,126: scan 493, scan plus D 77, D 2,360, logic 2,088, macro inputs 108 (4,342 after the tree, 567 more at global route, 217 in the ECO) | missed by 126 (5,000) |
+| `cell_area_um2` | 16,107.4 | 15,045 (15,045.4) | missed by 45 um2 (15,000); 1,062 um2 below 1.0 |
+| workload power at SS | 101.2 mW | 100.09 mW | met |
+| idle power | 30.61 mW SS, 30.69 mW TT | not measured on r27 or r28; 30.89 mW SS and 31.11 mW TT on r26 (the same flow without the gated splits) | reported in part |
+| setup and hold at sign-off | +15.8 ps, +4.1 ps | +11.3 ps, +7.8 ps | kept |
+| Vt mix | 0.5% SLVT, 84.1% RVT | 0.5% SLVT, 81.5% RVT | kept |
 | detailed routes in the chain | three full routes | two full routes (the ECO routes every net from its guide) | missed |
-| clean `make signoff` at 14 threads | about 12 h over two sessions | 2 h 20 min in one session | met |
+| clean `make signoff` at 14 threads | about 12 h over two sessions | 2 h 26 min in one session | met |
 
-Run r27 built commit ee241d0 (every long leaf split) in the clone of r26,
-which kept r26's synthesis, floorplan and placement, since their stage keys
-are the same: the tree, both routes, the ECO, the views and `signoff run`
-(`runs/r27_every_leaf.rst`). `clocks` now passes: the worst register clock
-pin is at 48.5 ps at TT (0 of 16,236 over 60 ps) and every port register is
-within 31.1 ps of the mean. The 26 new leaves of gated branches cost 243 hold
-buffers and 30 um2 on the final database.
+The misses, with their causes (records in `runs/`):
 
-| Figure | r27 (ee241d0) | Target of 1.1 |
-|---|---|---|
-| `clk` skew, largest minus smallest register arrival | 98.5 ps SS, 62.6 ps FF (clock report, final database; 68.6 and 50.5 ps at the tree stage) | met at SS, missed by 2.6 ps at FF (60) |
-| `aclk` mean minus `clk` mean | +1.4 ps SS, +4.0 ps FF | met |
-| sign-off `clocks` | passes: clock-pin slew at most 48.5 ps at TT; port registers at most 31.1 ps from the mean at SS, 27.0 at TT, 24.1 at FF; no clock edit after routing | met |
-| hold buffers | 5,126: scan 493, scan plus D 77, D 2,360, logic 2,088, macro inputs 108 (4,342 after the tree, 567 more at global route, 217 in the ECO) | missed by 126 (5,000) |
-| `cell_area_um2` | 15,045 (15,045.4) | missed by 45 um2 (15,000) |
-| workload power at SS | 100.09 mW | met |
-| setup and hold at sign-off | +11.3 ps, +7.8 ps | kept |
-| detailed routes in the chain | two full routes | missed |
-| chain | not a clean build: stages up to placement from r26 | to be run clean |
+- Three tree plans were built to the end. r26 (031dd76, only the free leaves
+  split) met the skew and hold-buffer targets (80.7 / 54.4 ps, 4,883) but
+  failed `clocks` on 4 pins of one gated leaf (up to 60.9 ps at TT). r27
+  and r28 (ee241d0, 12b7efd, every long leaf split) pass `clocks`; the 26
+  gated splits cost 243 hold buffers and 18 ps of skew at SS, since
+  registers that shared a leaf then share only the net above it. r30
+  (2bc7d81: gated leaves moved, not split, and the ECO's hold buffers made
+  smaller) reached 4,971 hold buffers and 14,858 um2 but failed sign-off
+  hold by up to 7.8 ps on paths from input ports through the resized
+  buffers, and its skew on extracted wires was 107.9 / 65.6 ps. Both of its
+  changes were taken out again (dd423d4), so main's flow is release 1.1's.
+- Hold buffers: on the tree stage's database the cost is the OCV derate on
+  the part of two clock paths below their common point (see below), not
+  the skew.
+- Area: the hold buffers are almost all `HB4xp67`; sizing them down (r29,
+  r30) takes the area to 14,858 um2 but must leave port-driven paths alone
+  or time them as sign-off does.
+- Two full routes: the ECO routes every net from its guide because the
+  incremental route stopped on DRT-1231 (run r23); the cause is not proven.
 
-On r27's build, with its views committed (fb2255f), `signoff run --record`
-gave SIGNOFF PASS with 29 checks passed (lock 3 of 3, `rebuilt` 5 of 5;
-`runs/signoff.csv` written), and `signoff run --release` on the same build gave SIGNOFF PASS with 31
-checks passed (frozen, antenna and levels not applicable; `faults` 6 of 6,
-`record` 16 of 16).
-Release 1.1 is not tagged yet: its done-when asks for one clean `make
-signoff` from RTL in one session, and r27 took synthesis, floorplan and
-placement from r26's clone. That run (about 2 h 25 min, going by r26) is the
-next step; if it passes, `v1.1` goes on its commit.
+Run r26 (a clean build of 031dd76) and run r27 (ee241d0 from r26's placed
+database) are recorded in `runs/r26_release_1_1.rst` and
+`runs/r27_every_leaf.rst`.
 
 Why the hold buffers stay where they do: on the tree stage's database before
 its hold repair, four in five of the FF hold endpoints under the 10 ps margin
@@ -177,14 +187,15 @@ count by about two fifths for the same tree, not the cause.
 Closed for release 1.0: every target in the first table, and every check of
 `signoff run` and `--release`. Nothing stands in `signoff/pending`.
 
-Open for release 1.1 (run r27): a clean `make signoff` of the commit from RTL
-in one session (r27 reused r26's first three stages), then the tag `v1.1`;
-`clk` skew at FF on the final database (62.6 ps against 60 ps); hold buffers
-(5,126 against 5,000; r26 had 4,883 before its gated leaves were split); cell
-area (15,045 against 15,000 um2); and one full route with an incremental ECO
-route (the ECO still routes every net from its guide, so the chain holds two
-full routes). The views in `views/` and `runs/signoff.csv` are r27's; the
-signed-off views of release 1.0 are in tag `v1.0`.
+Closed for release 1.1 (tag `v1.1`, run r28): one clean `make signoff` in one
+session with SIGNOFF PASS and every own check, `clk` skew at SS, the `aclk`
+offset, `clocks` with no clock edit after routing, workload power, and the
+chain's time. Listed misses of 1.1 (see Release 1.1): `clk` skew at FF (62.6
+against 60 ps), hold buffers (5,126 against 5,000), cell area (15,045 against
+15,000 um2), one full route with an incremental ECO route (two full routes),
+and idle power not measured on the released build. The views in `views/` and
+`runs/signoff.csv` are release 1.1's (built by r27, equal in r28); the views
+of release 1.0 are in tag `v1.0`.
 
 Open, or checked less than in full:
 
@@ -224,10 +235,11 @@ Open, or checked less than in full:
 
 ## Status
 
-The tagged, signed-off release is 1.0: the clock trim of run r17 on the ECO
-of run r15. Main holds the flow of release 1.1, whose build r27 passes
-`signoff run`, `--record` and `--release` but is not yet a
-clean build from RTL.
+The signed-off releases are 1.0 (tag `v1.0`) and 1.1 (tag `v1.1`, commit
+12b7efd, run r28). Main's flow is release 1.1's. The trial of run r30 (gated
+leaves moved, hold buffers sized in the ECO) failed sign-off on hold at input
+ports and was taken out of main; it is the starting point for the area and
+hold-buffer misses.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
