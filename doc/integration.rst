@@ -88,9 +88,9 @@ repeats at every checkpoint, 562.8 ps at SS, 392.4 ps at TT and 296.0 ps at FF f
 +1.4 ps, +4.6 ps and +4.0 ps for ``aclk`` minus ``clk`` (clock report on its
 final database at SS and FF; at TT the mean register arrivals of the sign-off
 clock check, 392.4 ps and 397.0 ps). Its workload
-power is 100.09 mW at SS. Idle power was measured on the build before it (run
-r26, the same flow without the split of gated leaves): 30.89 mW at SS and
-31.11 mW at TT, 28.19 mW of it the macros. The signed-off views of release
+power is 100.09 mW at SS. Idle power on the final database of r28 (the
+idle-power script, 99.41% of pins annotated, 0 of 154 clock gates open):
+30.87 mW at SS and 31.09 mW at TT, 28.19 mW of it the macros. The signed-off views of release
 1.0, which the figures above describe, are kept in tag ``v1.0``.
 
 The SoC tree must allow for these delays when it balances the block against

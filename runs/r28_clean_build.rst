@@ -64,5 +64,18 @@ the chain 2 h 26 min in one session, met.
 Not run
 -------
 
-Idle power, ``signoff run --release`` and ``--record`` were not run on this build. Those of r27 ran on a build
-whose views, Vt report and ``signoff`` figures are the same.
+Idle power, run after the build from the project's folder with the idle-power script
+(``scripts/idle_power.sh`` on this final database, 6 threads): 30.87 mW at SS and 31.09 mW at TT, 28.19 mW of it
+the macros, 99.41% of pins annotated, 0 of 154 clock gates open in the window (r26: 30.89 and 31.11 mW).
+
+Release run on this build, from the project's folder at commit a954fb8 (flow files equal to 12b7efd's, with
+``build/`` pointing at this clone's build), 11:58 to 12:15:
+
+.. code-block:: text
+
+   signoff run signoff/sucrose_mfnr.toml --release --out build/signoff/release -j 12
+   SIGNOFF PASS sucrose_mfnr: 31 passed; not applicable: frozen, antenna, levels
+   (lock 3 of 3, rebuilt 5 of 5, slack 36 of 36, clocks 16 of 16, faults 6 of 6, record 16 of 16)
+
+``--record`` was not run on this build; r27's record run wrote ``runs/signoff.csv`` from a build with the same
+views and figures.

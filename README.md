@@ -101,11 +101,12 @@ no clock edit after routing.
 - r28 repeats run r27, built in another clone, at every checkpoint: hold
   buffers at each stage, the router's markers of both detailed routes, slack
   and the views.
-- `signoff run --release` on r28's build from the project's folder at
-  commit dd423d4, whose flow files equal 12b7efd's: see the release line of
-  `runs/r28_clean_build.rst`. On r27's build (the same views and figures)
-  it gave SIGNOFF PASS with 31 checks passed (lock 3 of 3, `faults` 6 of 6,
-  `record` 16 of 16), and `--record` wrote `runs/signoff.csv`.
+- `signoff run --release` on r28's build, from the project's folder at
+  commit a954fb8 (flow files equal to 12b7efd's): SIGNOFF PASS, 31 checks
+  passed (frozen, antenna and levels not applicable), with lock 3 of 3,
+  `rebuilt` 5 of 5, `faults` 6 of 6 and `record` 16 of 16. `runs/signoff.csv`
+  was written by `--record` on r27's build, whose views and figures r28
+  repeats.
 - To build it again: `git checkout v1.1`, then `make signoff` with an empty
   `build/`. To build release 1.0: `git checkout v1.0`, then `make signoff`;
   the tag keeps its own flow (`eco.tcl` with `eco_clock.tcl`, and
@@ -141,7 +142,7 @@ What the flow of 1.1 does:
 | hold buffers | about 20,500 | 5,126: scan 493, scan plus D 77, D 2,360, logic 2,088, macro inputs 108 (4,342 after the tree, 567 more at global route, 217 in the ECO) | missed by 126 (5,000) |
 | `cell_area_um2` | 16,107.4 | 15,045 (15,045.4) | missed by 45 um2 (15,000); 1,062 um2 below 1.0 |
 | workload power at SS | 101.2 mW | 100.09 mW | met |
-| idle power | 30.61 mW SS, 30.69 mW TT | not measured on r27 or r28; 30.89 mW SS and 31.11 mW TT on r26 (the same flow without the gated splits) | reported in part |
+| idle power (viewfinder idle, `make idle-power`'s script) | 30.61 mW SS, 30.69 mW TT | 30.87 mW SS, 31.09 mW TT, 28.19 mW of it the macros; 0 of 154 clock gates open | reported |
 | setup and hold at sign-off | +15.8 ps, +4.1 ps | +11.3 ps, +7.8 ps | kept |
 | Vt mix | 0.5% SLVT, 84.1% RVT | 0.5% SLVT, 81.5% RVT | kept |
 | detailed routes in the chain | three full routes | two full routes (the ECO routes every net from its guide) | missed |
@@ -192,8 +193,8 @@ session with SIGNOFF PASS and every own check, `clk` skew at SS, the `aclk`
 offset, `clocks` with no clock edit after routing, workload power, and the
 chain's time. Listed misses of 1.1 (see Release 1.1): `clk` skew at FF (62.6
 against 60 ps), hold buffers (5,126 against 5,000), cell area (15,045 against
-15,000 um2), one full route with an incremental ECO route (two full routes),
-and idle power not measured on the released build. The views in `views/` and
+15,000 um2), and one full route with an incremental ECO route (two full
+routes). The views in `views/` and
 `runs/signoff.csv` are release 1.1's (built by r27, equal in r28); the views
 of release 1.0 are in tag `v1.0`.
 
