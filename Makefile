@@ -25,10 +25,10 @@ RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(ope
 SETTINGS := $(FLOW_HOME) $(NUM_CORES) $(DONT_USE) $(SYNTH_DONT_USE) $(shell yosys -V; openroad -version)
 
 # stage inputs
-INPUTS_synth := $(RTL) constraints/sucrose_mfnr_func.sdc flow/config.mk
+INPUTS_synth := $(RTL) constraints/sucrose_mfnr_func.sdc constraints/sucrose_mfnr_flow.sdc flow/config.mk
 INPUTS_floorplan := flow/scripts/outline.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl \
   flow/scripts/pdn.tcl
-INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/scan_enable.tcl
+INPUTS_place := flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl
 INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_balance.tcl \
   flow/scripts/hold_cells.tcl \
   flow/scripts/scan_restitch.tcl
@@ -125,7 +125,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/vt.done
 # checks
 check-floorplan: place
 	$(ORFS) vars
-	FLOW_VARS=$(OBJECTS)/vars.tcl PLACED_DB=$(RESULTS)/3_place.odb \
+	FLOW_VARS=$(OBJECTS)/vars.tcl FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(RESULTS)/3_place.odb \
 	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 early: place

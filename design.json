@@ -34,7 +34,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=bubbles", "+test=borders", "+test=back_to_back", "+test=update",
-                 "+test=resets", "+test=errors", "+test=extremes", "+test=knots", "+test=axi"]
+                 "+test=resets", "+test=errors", "+test=extremes", "+test=knots", "+test=axi", "+test=shift"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mfnr_model.py",

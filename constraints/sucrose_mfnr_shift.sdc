@@ -23,10 +23,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
-# test mode
-# Shift mode holds the scan enable high, which opens every clock gate and selects the chain inputs.
-set_case_analysis 1 [get_ports scan_en]
-
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_inputs]
@@ -48,6 +44,12 @@ set_input_delay {*}$axi_clock -max 2000 [get_ports {scan_in[7]}]
 set_input_delay {*}$axi_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$axi_clock -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[7]}]
+
+# scan enable
+# The tester changes scan_en within the scan ports' budget after a test clock edge. It is left free, so that the
+# last shift and the capture are timed as well as the shift itself.
+set_input_delay {*}$core_clock -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # functional ports
 # The functional interfaces keep their own budgets while the chains shift.

@@ -4,7 +4,8 @@ export PLATFORM = asap7
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export PROJECT_SCRIPTS = $(PROJECT_DIR)/flow/scripts
-export PROJECT_SDC = $(PROJECT_DIR)/constraints/sucrose_mfnr_func.sdc
+export PROJECT_FUNC_SDC = $(PROJECT_DIR)/constraints/sucrose_mfnr_func.sdc
+export PROJECT_SDC = $(PROJECT_DIR)/constraints/sucrose_mfnr_flow.sdc
 
 export NUM_CORES ?= 8
 export OR_SEED = 7
@@ -50,7 +51,6 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/pins.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
-export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/scan_enable.tcl
 
 # clock tree, routing and finishing
 include $(PROJECT_DIR)/flow/backend.mk

@@ -28,9 +28,10 @@ module mfnr_sram_256x128 (
     .rd_out  (macro_data)
   );
 
-  // one access per cycle on a single-port bank
+  // one access per cycle on a single-port bank, outside shift: in shift every clock gate is open, so the
+  // enables can meet, and chip_enable keeps the bank idle
   always @(posedge clk) begin
-    assert (!rst_n || !(read_enable && write_enable));
+    assert (!rst_n || scan_en || !(read_enable && write_enable));
   end
 
   always_ff @(posedge clk) begin

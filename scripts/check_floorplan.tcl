@@ -23,7 +23,7 @@ proc overlaps {a b} {
 
 proc check {} {
   global env
-  foreach name {PLACED_DB FLOW_VARS} {
+  foreach name {FLOORPLAN_DB PLACED_DB FLOW_VARS} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
       error "$name is not set or not readable"
     }
@@ -60,20 +60,25 @@ proc check {} {
   }
   judge "macro count" [llength $macros] [expr {[llength $macros] == 10}]
 
-  # utilization at the floorplan
-  set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
-  if {$property eq "NULL"} {
-    error "the database holds no synthesized_cell_area"
+  # starting utilization, on the database that placement starts from
+  set floorplan_db [odb::dbDatabase_create]
+  if {[odb::read_db $floorplan_db $::env(FLOORPLAN_DB)] eq "NULL"} {
+    error "cannot read $::env(FLOORPLAN_DB)"
   }
-  set cell_area [expr {[$property getValue] * $dbu * $dbu}]
+  set cell_area 0.0
+  foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / (double($core_width) * $core_height)}]
-  judge "floorplan utilization" [format "%.2f %% (cells %.0f um2, macros %.0f um2)" $utilization \
+  judge "starting utilization" [format "%.2f %% (cells %.0f um2, macros %.0f um2)" $utilization \
     [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]] [expr {abs($utilization - 54.0) <= 1.0}]
 
   set placed_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP}} {
       set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
     }
   }

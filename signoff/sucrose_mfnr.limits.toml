@@ -80,8 +80,9 @@ min = 1.0
 figure = "bench_latency_cycles"
 max = 1060
 
-# outline at RTL freeze: 2:1 core at 54% starting utilization of the frozen netlist with its ten macros,
-# (25,272 um2 of cells and macros) / 0.54 = 46,800 um2 of core, plus the core margin
+# outline: 2:1 core at 54% starting utilization of the netlist that placement starts from, the frozen netlist
+# with its scan flops and ten macros (25,272 um2 + 16,236 x 0.0729 um2 = 26,456 um2) / 0.54 = 48,993 um2 of core;
+# with the core height rounded up to the next 2.16 um step (315.4 x 157.7 um) and the core margin, 324.0 x 162.0 um
 [[goal]]
 figure = "die_area_um2"
-max = 50000
+max = 52500

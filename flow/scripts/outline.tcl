@@ -1,11 +1,19 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# synthesized area
+# area of the netlist that placement starts from
+# The scan swap follows the floorplan, so each flop is counted at the size of its scan twin.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
+    if {$master eq "NULL"} {
+      error "outline: no SDFHx${drive}_ASAP7_75t_${flavour} in the libraries"
+    }
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -44,9 +52,6 @@ set ::env(CORE_AREA) [list [expr {double($margin_x) / $dbu}] [expr {double($marg
   [expr {double($margin_x + $width) / $dbu}] [expr {double($margin_y + $height) / $dbu}]]
 set ::env(DIE_AREA) [list 0 0 [expr {double(2 * $margin_x + $width) / $dbu}] [expr {double(2 * $margin_y + $height) / $dbu}]]
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
+puts [format "outline: cells with scan %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
   [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / (double($width) * $height)}]]
-
-# kept in the database for the floorplan check
-odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
