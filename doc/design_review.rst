@@ -44,7 +44,7 @@ commit 92f1118 and again in the full sign-off run of the routed design
      - ``update`` and ``resets`` (passes)
    * - DR-3
      - ``rst_n`` alone at row 100 of a stripe of 1,500 rows drops about
-       1,056 beats in flight and the rest of the stripe. Their credits do not
+       1,058 beats in flight and the rest of the stripe. Their credits do not
        return. The aligner stops before the next ``in_sof``, and the stream
        hangs. A rule that drops the beats of a frame at an early ``in_sof``
        loses credits in the same way.

@@ -14,9 +14,9 @@ Pixel stream and credits
 
 The input is a valid-only stream without back pressure. The raw writer returns
 credits to the aligner as it takes the output, and each beat that the block
-accepts gives one output beat. The latency is 1,026 beats plus L cycles, at
-most 1,060 cycles with a gapless input (1,056 planned), and the raw writer
-buffer and the downstream tile metadata are sized to it.
+accepts gives one output beat. The latency is 1,026 beats plus L = 32 cycles,
+1,058 cycles with a gapless input. The raw writer buffer and the downstream
+tile metadata are sized to the limit of 1,060 cycles.
 
 The aligner must:
 
@@ -127,6 +127,10 @@ A settings write between steps 2 and 3 cancels the request, and software then
 repeats step 2. The settings can be written during a frame, since the frame in
 flight keeps the copy it started with.
 
+``FRAME_ROWS`` must equal the height that the aligner sends, so it is changed
+only between stripes. Software holds the aligner, writes the settings and
+``UPDATE``, and starts the next stripe after the write response of ``UPDATE``.
+
 The power-up sequence is:
 
 1. Start ``clk`` and ``aclk``, and hold ``rst_n`` and ``aresetn`` at 0
@@ -145,7 +149,9 @@ Scan
 
 In ``func`` mode ``scan_en`` must be 0 and ``scan_in`` may be tied to 0.
 ``scan_out`` has no function. In ``shift`` mode ``scan_en`` is 1 and both
-clock ports carry the 200 MHz test clock. The block has eight chains, from
+clock ports carry the 200 MHz test clock. In ``shift`` the pixel and
+AXI4-Lite inputs are free. ``func`` mode after ``shift`` starts with the
+power-up sequence. The block has eight chains, from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 shift on ``clk`` and chain 7
 on ``aclk``. The scan ports are timed with 2.0 ns of input and output delay at
 200 MHz. Chains 0 to 6 hold 2,235 or 2,236 flops each and chain 7 holds 585.

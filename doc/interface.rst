@@ -155,7 +155,9 @@ Ports
      - 1
      -
      - 1 in ``shift`` mode, 0 in ``func``. Opens all clock gates and holds
-       the macros disabled
+       the macros disabled. In ``shift`` the pixel and AXI4-Lite inputs are
+       free. ``func`` mode after ``shift`` starts with the power-up sequence
+       (*Sucrose-MFNR integration notes*, section Software sequence)
    * - ``scan_in``
      - in
      - 8
@@ -180,7 +182,7 @@ k mod 512.
 
 Each accepted beat gives one output beat. The merged quad j appears on the
 output L cycles after beat j+1026 has been on the input port, where L is the
-fixed pipeline depth (at most 34, planned 30). After the last beat the block
+fixed pipeline depth of 32 cycles (at most 34). After the last beat the block
 generates 1,026 flush positions, one per cycle, which let the last two rows
 leave without further input. The timing of a frame is as follows, with t_k the
 cycle of beat k on the input port.
@@ -206,11 +208,11 @@ cycle of beat k on the input port.
    * - Earliest ``in_sof`` of the next frame
      - t_last + 1027
 
-With a gapless input the latency of each quad is 1,026 + L cycles (1,056
-planned, at most 1,060). Gaps in the input appear at the output 1,026 beats
-later. The last 1,026 quads of a frame leave in consecutive cycles. The output
-of a frame has 512H beats, ``out_sof`` on the first and ``out_eof`` on the
-last. ``out_sof``, ``out_eof`` and ``out_data`` are 0 in every cycle in which
+With a gapless input the latency of each quad is 1,026 + L = 1,058 cycles
+(at most 1,060). Gaps in the input appear at the output 1,026 beats later. The
+last 1,026 quads of a frame leave in consecutive cycles. The output of a frame
+has 512H beats, ``out_sof`` on the first and ``out_eof`` on the last.
+``out_sof``, ``out_eof`` and ``out_data`` are 0 in every cycle in which
 ``out_valid`` is 0.
 
 The aligner must leave at least 1,026 cycles without a beat between the last
@@ -244,8 +246,11 @@ its cycle.
 
 A beat with ``in_sof`` that is taken as an ordinary beat starts no frame,
 copies no settings and moves no output marker. The error bits are sticky in
-``STATUS``. A read of ``STATUS`` accepted at an ``aclk`` edge four or more
-``clk`` cycles after the edge that samples the beat returns the bit set.
+``STATUS``. Let E be the ``clk`` edge that samples the beat. The event sets
+its bit at the ``aclk`` edge among E + 2 and E + 3, and that is the edge at
+which it meets a W1C or a read (see Concurrent requests). A read of ``STATUS``
+accepted at an ``aclk`` edge four or more ``clk`` cycles after E returns the
+bit set.
 
 Configuration interface
 =======================
@@ -301,7 +306,7 @@ Registers
    * - 0x004
      - ``PARAMS``
      - RO
-     - 0x02000003
+     - 0x02000000 + ``ALTERNATES``
      - Build parameters
    * - 0x008
      - ``CONTROL``
@@ -352,7 +357,7 @@ writes. Bits outside the fields read 0 and ignore writes. Writes to ``ID`` and
      - 3:0
      - ``ALTERNATES``
      - RO
-     - 3
+     - ``ALTERNATES`` (3)
      - Number of alternate frames
    * - ``PARAMS``
      - 31:16
@@ -416,11 +421,14 @@ writes. Bits outside the fields read 0 and ignore writes. Writes to ``ID`` and
      - table
      - 2^20 / (9 sigma) at the noise index 2048i
 
-``BUSY`` is a live level. It is 1 from the cycle after the edge that accepts
-``in_sof`` until the last flush beat has left the ingress, and a read accepted
-in that span, more than two ``clk`` cycles from either end, returns 1. The last
-quads of the frame leave the output L cycles after ``BUSY`` falls, so software
-that must see the frame complete waits for ``out_eof`` at the raw writer.
+``BUSY`` is a live level. A read accepted at an ``aclk`` edge from t_0 + 2
+to t_last + 1028 (cycles as in Frame protocol) returns 1, and a read accepted
+at any other edge returns 0. A core reset ends the span at the edge that
+samples ``rst_n`` = 0. A read accepted within two ``clk`` cycles of either end
+of the span can return either value. The last quad of the frame leaves the
+output with ``out_eof`` in cycle t_last + 1026 + L, after ``BUSY`` has fallen,
+so software that must see the frame complete waits for ``out_eof`` at the raw
+writer.
 
 The reset values of the knots follow ``K[i] = floor(2^20 / (9 * sqrt(4 +
 0.5 * m_i)))`` with ``m_i = 2048 * i * 4 / (7 * 9)``, the mean at knot i, for
@@ -558,8 +566,10 @@ behind it is in reset.
        registers take their reset values, ``UPDATE`` and the sticky bits are
        cleared and the settings registers show their reset values, while the
        frame set keeps its contents. The pixel stream is not disturbed. Error
-       events whose hold ends while ``aresetn`` is 0 are not recorded, and an
-       ``in_sof`` during the reset copies no settings
+       events whose hold ends while ``aresetn`` is 0 are not recorded. An
+       ``in_sof`` at or after the first ``aclk`` edge that samples
+       ``aresetn`` = 0 copies no settings, because ``UPDATE`` is 0 from that
+       edge
    * - Both, power on
      - As both of the above, and the frame set takes the register reset
        values. Both resets must be 0 together for at least one ``aclk``
@@ -634,8 +644,10 @@ same result.
      - The frame is dropped, the copy stands and ``UPDATE`` is cleared at S
    * - ``rst_n`` and ``aresetn`` both 0 at E1
      - The power-on reset wins over the copy
-   * - ``in_sof`` while ``aresetn`` is 0
-     - No copy, because ``UPDATE`` is 0. The frame uses the frame set
+   * - ``in_sof`` at or after the first ``aclk`` edge that samples
+       ``aresetn`` = 0
+     - No copy, because ``UPDATE`` is 0 from that edge. The frame uses the
+       frame set
    * - Beat with ``in_sof`` inside a frame
      - Taken as the next beat, ``SOF_IN_FRAME``
    * - Beat with ``in_sof`` during the flush

@@ -33,7 +33,8 @@ after its input beat.
    * - Throughput
      - one quad per ``clk`` cycle, no stall
    * - Latency
-     - 1,026 beats plus L cycles, L at most 34, planned 30
+     - 1,026 beats plus L = 32 cycles, 1,058 cycles with a gapless input
+       (at most 1,060)
    * - Stripe
      - 512 quads wide, 1 to 4,096 rows (``FRAME_ROWS``)
    * - Alternates
@@ -107,11 +108,11 @@ signals that a unit does not use with ``mfnr_delay``.
      - 1
      - Knot read and linear interpolation to an inverse sigma, inside the
        distance path
-     - 3
+     - 5
    * - ``mfnr_distance``
      - 1
      - Absolute differences, distance multiply, maximum over positions
-     - 6
+     - 8
    * - ``mfnr_distance_buffer``
      - 1
      - Two rows of distances, 3x3 maximum, residual add
@@ -152,11 +153,10 @@ signals that a unit does not use with ``mfnr_delay``.
 Pipeline
 ========
 
-The table gives the planned stages. The last column is the cycle in which the
-unit output is valid, counted from the cycle in which the beat is on the input
-port.
+The table gives the stages. The last column is the cycle in which the unit
+output is valid, counted from the cycle in which the beat is on the input port.
 
-.. list-table:: Planned stages
+.. list-table:: Stages
    :header-rows: 1
    :widths: 26 54 10 10
 
@@ -181,31 +181,31 @@ port.
      - 2
      - 7
    * - ``mfnr_distance``
-     - Knot read and interpolation (``mfnr_noise_model``, 3 cycles) beside
+     - Knot read and interpolation (``mfnr_noise_model``, 5 cycles) beside
        the absolute differences, then two multiply stages and the maximum over
        positions
-     - 6
-     - 13
+     - 8
+     - 15
    * - ``mfnr_distance_buffer``
      - Bank read, dilation window, 9-way maximum, residual add
      - 4
-     - 17
+     - 19
    * - ``mfnr_weight``
      - Ramp subtract, multiply, limit
      - 3
-     - 20
+     - 22
    * - ``mfnr_accumulate``
      - Weight products, numerator and denominator sums
      - 3
-     - 23
+     - 25
    * - ``mfnr_reciprocal``
      - Seed, product, Newton step
      - 4
-     - 27
+     - 29
    * - ``mfnr_normalize``
      - Multiply, rounding and clamp, output register
      - 3
-     - 30
+     - 32
 
 The side paths below are ``mfnr_delay`` lines in the top level. Their lengths
 follow from the table.
@@ -225,22 +225,22 @@ follow from the table.
      - 5
    * - Pixel-window column and output-centre flags
      - ingress, distance buffer
-     - 11
+     - 13
    * - Output-quad residuals
      - window, distance buffer
-     - 8
+     - 10
    * - Start-of-frame marker
      - ingress, weight
-     - 15
+     - 17
    * - Output-quad raw quads of the four frames
      - window, accumulate
-     - 15
+     - 17
    * - Numerators
      - accumulate, normalize
      - 4
    * - Output valid, sof and eof flags
      - ingress, normalize
-     - 25
+     - 27
 
 Latency
 -------
@@ -254,11 +254,10 @@ that later beat has been on the input port.
 
 The raw writer and the downstream tile metadata are sized to a latency of two
 quad rows plus at most 36 cycles, which is 1,060 cycles with a gapless input.
-With 1,026 beats taken by the windows, L can be at most 34 cycles. The planned
-L of 30 cycles gives a planned latency of 1,056 cycles, 4 cycles below the
-limit. The measured figure replaces it after the first synthesis. If the
-budget runs short, the line-buffer read can start one beat early, because the
-column of the next beat is known, which saves up to two cycles.
+With 1,026 beats taken by the windows, L can be at most 34 cycles. L is
+32 cycles, which gives a latency of 1,058 cycles, 2 cycles below the limit. If
+the budget runs short, the line-buffer read can start one beat early, because
+the column of the next beat is known, which saves up to two cycles.
 
 Number formats
 ==============
@@ -481,11 +480,12 @@ minimum gap.
 After the last accepted beat (k = 512H-1) the ingress generates 1,026 flush
 beats (k = 512H to 512H+1025), one per cycle, with zero pixels and residuals.
 They complete the windows of the last two rows and two columns, and these quads
-leave with the same latency as the others. Each flush beat gives one output
-quad, and the last one carries ``out_eof``. The first 1,026 beats of a frame
-give no output. A frame thus gives 512H output beats for its 512H accepted
-beats. The port timing, the framing errors and the beats that are dropped are
-specified in *Sucrose-MFNR interface*, section Frame protocol.
+leave with the same latency as the others. Position k, an accepted beat or a
+flush beat, gives output quad k-1026, so the first 1,026 positions of a frame
+give none, and the last flush beat carries ``out_eof``. A frame thus gives
+512H output beats for its 512H accepted beats. The port timing, the framing
+errors and the beats that are dropped are specified in *Sucrose-MFNR
+interface*, section Frame protocol.
 
 Settings in a frame
 ===================
@@ -634,7 +634,9 @@ Memories
 The block has ten single-port macros of the kit. Each wrapper drives its macro
 and captures the macro output in a register. A read started in cycle t gives
 data in cycle t+2. A read and a write of one bank in one cycle are not
-allowed, and an assertion in the wrapper flags them.
+allowed, and an assertion in the wrapper flags them. The assertion applies
+outside ``shift`` only, because in ``shift`` every clock gate is open and the
+macro enables are held low.
 
 .. list-table::
    :header-rows: 1
@@ -976,16 +978,16 @@ Margins
 
    * - Budget
      - Limit
-     - Planned
+     - Design
      - Margin
    * - Pipeline depth L
      - 34 cycles
-     - 30 cycles
-     - 4 cycles
+     - 32 cycles
+     - 2 cycles
    * - Latency, gapless input
      - 1,060 cycles
-     - 1,056 cycles
-     - 4 cycles
+     - 1,058 cycles
+     - 2 cycles
    * - Macro row width
      - 270 um (estimate)
      - about 222 um
