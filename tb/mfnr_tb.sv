@@ -67,6 +67,7 @@ module mfnr_tb;
   } output_t;
 
   // clocks
+  localparam real SHIFT_PERIOD_NS = 5.0;
   real period_ns = 1.0;
   real drive_delay = 0.1;
   logic clk = 1'b0;
@@ -74,23 +75,41 @@ module mfnr_tb;
   longint clock_edge = 0;
   realtime last_clk_rise = 0.0;
   realtime last_aclk_rise = 0.0;
+  logic shift_clock = 1'b0;
+  logic shift_clock_running = 1'b0;
 
+  // the mode changes only while aclk is low, so that aclk rises with clk after every change
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
     drive_delay = period_ns / 10.0;
     forever begin
-      #(period_ns / 2.0);
-      clock_edge = clock_edge + 1;
-      last_clk_rise = $realtime;
-      clk = 1'b1;
-      aclk = ~aclk;
-      if (aclk) begin
-        last_aclk_rise = $realtime;
+      if (!aclk) begin
+        shift_clock_running = shift_clock;
       end
-      #(period_ns / 2.0);
-      clk = 1'b0;
+      if (shift_clock_running) begin
+        #(SHIFT_PERIOD_NS / 2.0);
+        clock_edge = clock_edge + 1;
+        last_clk_rise = $realtime;
+        last_aclk_rise = $realtime;
+        clk = 1'b1;
+        aclk = 1'b1;
+        #(SHIFT_PERIOD_NS / 2.0);
+        clk = 1'b0;
+        aclk = 1'b0;
+      end else begin
+        #(period_ns / 2.0);
+        clock_edge = clock_edge + 1;
+        last_clk_rise = $realtime;
+        clk = 1'b1;
+        aclk = ~aclk;
+        if (aclk) begin
+          last_aclk_rise = $realtime;
+        end
+        #(period_ns / 2.0);
+        clk = 1'b0;
+      end
     end
   end
 
@@ -190,6 +209,7 @@ module mfnr_tb;
 
   // verdict
   string test_name = "";
+  string case_name = "";
   int error_count = 0;
 
   function automatic void fail(string message);
@@ -257,7 +277,7 @@ module mfnr_tb;
     for (int index = 0; index < FRAME_WORDS * FRAME_CAPACITY; index++) begin
       frame_table[index] = '0;
     end
-    prefix = $sformatf("tests/cases/%s", test_name);
+    prefix = $sformatf("tests/cases/%s", case_name);
     $readmemh({prefix, "_frames.hex"}, frame_table);
     $readmemh({prefix, "_beats.hex"}, beat_memory);
     $readmemh({prefix, "_quads.hex"}, quad_memory);
@@ -328,7 +348,9 @@ module mfnr_tb;
   int drive_job = -1;
   int beats_sent = 0;
 
-  always @(posedge clk) begin
+  // the source and both mirrors stand still in shift, which has no specified function, and the power-up
+  // sequence after it puts them back in step with the design
+  always @(posedge clk iff !scan_en) begin
     longint next_edge;
     longint earliest;
     logic send;
@@ -619,7 +641,7 @@ module mfnr_tb;
     end
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clk iff !scan_en) begin
     int state_before;
     logic active;
     int bound;
@@ -764,7 +786,7 @@ module mfnr_tb;
     return (old_value & ~mask) | (data & mask);
   endfunction
 
-  always @(posedge aclk) begin
+  always @(posedge aclk iff !scan_en) begin
     logic accept_write;
     logic accept_read;
     logic update_next;
@@ -1601,6 +1623,95 @@ module mfnr_tb;
     expect_read(ADDRESS_STATUS, 32'h0, "BUSY after a frame");
   endtask
 
+  // scan shift
+  task automatic set_shift_clock(logic shift);
+    shift_clock = shift;
+    do begin
+      next_clk();
+    end while (shift_clock_running != shift);
+  endtask
+
+  task automatic shift_cycle(logic valid, logic sof, logic [215:0] data);
+    in_valid = valid;
+    in_sof = sof;
+    {in_residual, in_alt, in_ref} = data;
+    next_clk();
+  endtask
+
+  task automatic shift_frame(int spacing, int cycles);
+    rst_n = 1'b0;
+    repeat (4) shift_cycle(1'b0, 1'b0, '0);
+    rst_n = 1'b1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      shift_cycle(cycle % spacing == 0, cycle == 0, random_beat());
+    end
+  endtask
+
+  task automatic power_up();
+    align_aclk();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    repeat (4) next_aclk();
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    next_aclk();
+  endtask
+
+  task automatic test_shift();
+    logic [31:0] draw;
+
+    // one checked row in func
+    program_frame(0, 1);
+    jobs.push_back(frame_job(0));
+    wait_idle();
+
+    // into shift
+    core_checks = 0;
+    axi_checks = 1'b0;
+    scan_en = 1'b1;
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    {in_residual, in_alt, in_ref} = '0;
+    set_shift_clock(1'b1);
+
+    // idle, then a lone beat with in_sof
+    repeat (100) shift_cycle(1'b0, 1'b0, '0);
+    shift_cycle(1'b1, 1'b1, random_beat());
+    repeat (20) shift_cycle(1'b0, 1'b0, '0);
+
+    // beats every second cycle on into the flush of a one-row frame, then every fifth, each after rst_n
+    shift_frame(2, 1040);
+    shift_frame(5, 300);
+
+    // random pixel and AXI4-Lite inputs
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      source_random = xorshift(source_random);
+      draw = source_random;
+      {s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid, s_axi_rready} = draw[4:0];
+      s_axi_wstrb = draw[8:5];
+      s_axi_awaddr = {3'b000, draw[17:9]};
+      s_axi_araddr = {3'b000, draw[26:18]};
+      source_random = xorshift(source_random);
+      s_axi_wdata = source_random;
+      shift_cycle(draw[27], draw[28] & draw[29], random_beat());
+    end
+    {s_axi_awvalid, s_axi_wvalid, s_axi_bready, s_axi_arvalid, s_axi_rready} = '0;
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    {in_residual, in_alt, in_ref} = '0;
+
+    // scan_en falls with both resets, because no func cycle may run on the state that shift leaves
+    set_shift_clock(1'b0);
+    align_aclk();
+    scan_en = 1'b0;
+    power_up();
+    expect_read(ADDRESS_STATUS, 32'h0, "STATUS after shift");
+    expect_read(ADDRESS_FRAME_ROWS, 32'(DEFAULT_FRAME_ROWS), "FRAME_ROWS after shift");
+
+    // checked frames in func
+    run_frames(1, 2, 0);
+  endtask
+
   // run
   task automatic finish_run();
     wait_idle();
@@ -1627,6 +1738,8 @@ module mfnr_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    // the shift run borrows the frames of the border case
+    case_name = (test_name == "shift") ? "borders" : test_name;
     load_case();
     repeat (8) next_aclk();
     rst_n = 1'b1;
@@ -1643,6 +1756,7 @@ module mfnr_tb;
       "extremes": run_frames(0, 4, 0);
       "knots": run_frames(0, 1, 0);
       "axi": test_axi();
+      "shift": test_shift();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
