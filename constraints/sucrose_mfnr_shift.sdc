@@ -1,7 +1,7 @@
 # test clock
-# The tester drives the same shift clock into both clock ports.
+# The tester drives the same shift clock into both clock ports, so aclk follows clk as it does in func mode.
 create_clock -name clk -period 5000 [get_ports clk]
-create_clock -name aclk -period 5000 [get_ports aclk]
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 1 [get_ports aclk]
 
 # clock margins
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -623,7 +623,7 @@ specification's limits.
      - output delay 450 ps of 1,000 ps
    * - AXI4-Lite ``s_axi_*``
      - input and output delay 1.1 ns of 2.0 ns
-   * - Scan ports ``scan_*`` in ``shift``
+   * - Scan ports ``scan_*`` in ``shift``, ``scan_en`` included
      - input and output delay 2.0 ns of 5.0 ns
    * - Threshold voltage mix after closure
      - at most 35% SLVT cells, at least 30% RVT cells
@@ -704,8 +704,9 @@ Outline
 -------
 
 The core is a rectangle twice as wide as it is tall, at 54% starting
-utilization. Its area is the synthesized cell area plus the macro area,
-divided by 0.54. The macros take 8 x (16.72 x 84.0) + 2 x (16.72 x 42.0) =
+utilization. Its area is the cell area of the netlist that placement starts
+from plus the macro area, divided by 0.54. That netlist has scan flops, so each
+synthesized flop is counted at the area of its scan flop (0.0729 um2 more). The macros take 8 x (16.72 x 84.0) + 2 x (16.72 x 42.0) =
 12,640 um2. With the first estimate of 7,000 um2 of cells the core is
 (7,000 + 12,640) / 0.54 = 36,370 um2, or about 270 um by 135 um. The first
 synthesis sets the figure.

@@ -107,6 +107,101 @@ foreach net [$block getNets] {
 }
 est::set_parasitics_src placement
 
+# late port registers
+# Registers on port paths must arrive within 50 ps of the mean register arrival. On the routed block some clock
+# drivers above such registers come out late, so each driver whose port registers arrive more than 35 ps after the
+# mean at the slow corner takes its clock from the net above its own input net, one buffer higher in the tree.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in {clk aclk scan_en}} continue
+    lappend inputs $port
+  }
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    if {[$pin is_top_level_port]} continue
+    dict set registers [sta::sta_to_db_inst [$pin instance]] 1
+  }
+  return [dict keys $registers]
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc late_drivers {registers limit} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    dict set arrivals [sta::sta_to_db_inst [$pin instance]] [expr {([dict get $corners slow] - $mean) * 1e12}]
+  }
+  set drivers [dict create]
+  set worst -1e9
+  foreach inst $registers {
+    if {![dict exists $arrivals $inst]} continue
+    set offset [dict get $arrivals $inst]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset > $limit} {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      dict lappend drivers [$driver getInst] $offset
+    }
+  }
+  return [list $drivers $worst]
+}
+
+set registers [port_registers]
+for {set round 1} {$round <= 2} {incr round} {
+  set moved {}
+  lassign [late_drivers $registers 35.0] drivers worst
+  puts [format "eco: round %d, port registers at most %+.1f ps from the mean at the slow corner, %d late drivers" \
+    $round $worst [dict size $drivers]]
+  dict for {driver offsets} $drivers {
+    # a driver behind a clock gate moves with its gate when the gate's output net has no buffer above it
+    while 1 {
+      set input [clock_input $driver]
+      set net [$input getNet]
+      set above [[$net getFirstOutput] getInst]
+      set above_input [clock_input $above]
+      if {[regexp {^(BUF|HB)} [[$above getMaster] getName]] || $above_input eq "NULL"} break
+      set driver $above
+    }
+    if {$driver in $moved} continue
+    if {$above_input eq "NULL" || [llength [[$above_input getNet] getBTerms]]} {
+      puts "eco: [$driver getName] stays on [$net getName], driven by [$above getName]"
+      continue
+    }
+    set parent [$above_input getNet]
+    $input disconnect
+    $input connect $parent
+    lappend moved $driver
+    puts [format "eco: %s moved from %s to %s, port registers up to %+.1f ps" [$driver getName] [$net getName] \
+      [$parent getName] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+lassign [late_drivers $registers 35.0] drivers worst
+puts [format "eco: after the moves, port registers at most %+.1f ps from the mean at the slow corner (estimate)" $worst]
+foreach corner $::env(CORNERS) {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets {}
+  dict for {pin corners} $pins {
+    if {[sta::sta_to_db_inst [$pin instance]] in $registers} {
+      lappend offsets [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
+    }
+  }
+  puts [format "eco: after the moves, %s port registers from %+.1f to %+.1f ps of the mean (estimate)" $corner \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# slew
+repair_design -verbose
+
 # The margins cover the difference between this extraction and sign-off's, and the new wires.
 source $::env(PROJECT_SCRIPTS)/hold_cells.tcl
 repair_timing -setup -setup_margin 5 -verbose
