@@ -200,7 +200,42 @@ foreach corner $::env(CORNERS) {
 }
 
 # slew
-repair_design -verbose
+# repair_design stops here on the mixed parasitics (EST-0104), so the driver of each pin over its slew limit takes
+# the next stronger cell of its family.
+proc stronger {master} {
+  if {![regexp {^(.*x)([0-9]+)(_ASAP7_.*)$} $master -> head drive tail]} {
+    return NULL
+  }
+  for {set next [expr {$drive + 1}]} {$next <= $drive + 4} {incr next} {
+    set found [[ord::get_db] findMaster $head$next$tail]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
+tee -variable slew_report {report_check_types -max_slew -violators}
+set slew_drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $slew_report] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {$inst ni $slew_drivers} {
+      lappend slew_drivers $inst
+    }
+  }
+}
+foreach inst $slew_drivers {
+  set master [stronger [[$inst getMaster] getName]]
+  if {$master eq "NULL"} {
+    puts "eco: no stronger cell for [$inst getName] ([[$inst getMaster] getName])"
+    continue
+  }
+  puts "eco: [$inst getName] [[$inst getMaster] getName] to [$master getName] for slew"
+  $inst swapMaster $master
+}
+tee -variable slew_report {report_check_types -max_slew -violators}
+puts "eco: [regexp -all -line {\(VIOLATED\)} $slew_report] pins over their slew limit after the resizing (estimate)"
 
 # The margins cover the difference between this extraction and sign-off's, and the new wires.
 source $::env(PROJECT_SCRIPTS)/hold_cells.tcl
