@@ -82,35 +82,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The placement estimate comes first, so that a net that the repair changes is estimated from the placement,
-# and the SPEF gives every other net its extracted wires.
-estimate_parasitics -placement
-extract $::env(ECO_INPUT) [file rootname $::env(ECO_SPEF)]_input.spef
+set input_spef [file rootname $::env(ECO_SPEF)]_input.spef
+extract $::env(ECO_INPUT) $input_spef
 report "before the ECO"
-
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-global_route -start_incremental
-
-# On a routed block, repair_timing builds its buffer trees from the global routes, and the routes that the router
-# took from the guides of a routed database missed pins of their nets (RSZ-0074). The wires are detached for the
-# repair, so that it works from the placement, and the unchanged nets get them back after it.
-set detached [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_detach $wire
-    dict set detached [$net getName] $wire
-  }
-}
-est::set_parasitics_src placement
 
 # late port registers
 # Registers on port paths must arrive within 50 ps of the mean register arrival. On the routed block some clock
 # drivers above such registers come out late, so each driver whose port registers arrive more than 35 ps after the
-# mean at the slow corner takes its clock from the net above its own input net, one buffer higher in the tree.
+# mean at the slow corner takes its clock from the net above its own input net, one buffer higher in the tree. The
+# figures after the moves keep the extracted wires of the edited nets, without the moved pins.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
@@ -157,36 +137,35 @@ proc late_drivers {registers limit} {
 }
 
 set registers [port_registers]
-for {set round 1} {$round <= 2} {incr round} {
-  set moved {}
-  lassign [late_drivers $registers 35.0] drivers worst
-  puts [format "eco: round %d, port registers at most %+.1f ps from the mean at the slow corner, %d late drivers" \
-    $round $worst [dict size $drivers]]
-  dict for {driver offsets} $drivers {
-    # a driver behind a clock gate moves with its gate when the gate's output net has no buffer above it
-    while 1 {
-      set input [clock_input $driver]
-      set net [$input getNet]
-      set above [[$net getFirstOutput] getInst]
-      set above_input [clock_input $above]
-      if {[regexp {^(BUF|HB)} [[$above getMaster] getName]] || $above_input eq "NULL"} break
-      set driver $above
-    }
-    if {$driver in $moved} continue
-    if {$above_input eq "NULL" || [llength [[$above_input getNet] getBTerms]]} {
-      puts "eco: [$driver getName] stays on [$net getName], driven by [$above getName]"
-      continue
-    }
-    set parent [$above_input getNet]
-    $input disconnect
-    $input connect $parent
-    lappend moved $driver
-    puts [format "eco: %s moved from %s to %s, port registers up to %+.1f ps" [$driver getName] [$net getName] \
-      [$parent getName] [tcl::mathfunc::max {*}$offsets]]
-  }
-}
+set moved {}
 lassign [late_drivers $registers 35.0] drivers worst
-puts [format "eco: after the moves, port registers at most %+.1f ps from the mean at the slow corner (estimate)" $worst]
+puts [format "eco: port registers at most %+.1f ps from the mean at the slow corner, %d late drivers" \
+  $worst [dict size $drivers]]
+dict for {driver offsets} $drivers {
+  # a driver behind a clock gate moves with its gate when the gate's output net has no buffer above it
+  while 1 {
+    set input [clock_input $driver]
+    set net [$input getNet]
+    set above [[$net getFirstOutput] getInst]
+    set above_input [clock_input $above]
+    if {[regexp {^(BUF|HB)} [[$above getMaster] getName]] || $above_input eq "NULL"} break
+    set driver $above
+  }
+  if {$driver in $moved} continue
+  if {$above_input eq "NULL" || [llength [[$above_input getNet] getBTerms]]} {
+    puts "eco: [$driver getName] stays on [$net getName], driven by [$above getName]"
+    continue
+  }
+  set parent [$above_input getNet]
+  $input disconnect
+  $input connect $parent
+  lappend moved $driver
+  puts [format "eco: %s moved from %s to %s, port registers up to %+.1f ps" [$driver getName] [$net getName] \
+    [$parent getName] [tcl::mathfunc::max {*}$offsets]]
+}
+
+lassign [late_drivers $registers 35.0] drivers worst
+puts [format "eco: after the moves, port registers at most %+.1f ps from the mean at the slow corner" $worst]
 foreach corner $::env(CORNERS) {
   lassign [::clock_arrival::measure clk] name pins means
   set offsets {}
@@ -195,12 +174,12 @@ foreach corner $::env(CORNERS) {
       lappend offsets [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
     }
   }
-  puts [format "eco: after the moves, %s port registers from %+.1f to %+.1f ps of the mean (estimate)" $corner \
+  puts [format "eco: after the moves, %s port registers from %+.1f to %+.1f ps of the mean" $corner \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 # slew
-# repair_design stops here on the mixed parasitics (EST-0104), so the driver of each pin over its slew limit takes
+# repair_design stopped on this session's parasitics (EST-0104), so the driver of each pin over its slew limit takes
 # the next stronger cell of its family.
 proc stronger {master} {
   if {![regexp {^(.*x)([0-9]+)(_ASAP7_.*)$} $master -> head drive tail]} {
@@ -235,7 +214,36 @@ foreach inst $slew_drivers {
   $inst swapMaster $master
 }
 tee -variable slew_report {report_check_types -max_slew -violators}
-puts "eco: [regexp -all -line {\(VIOLATED\)} $slew_report] pins over their slew limit after the resizing (estimate)"
+puts "eco: [regexp -all -line {\(VIOLATED\)} $slew_report] pins over their slew limit after the resizing"
+
+# The placement estimate comes after these edits, since the estimator does not follow them (EST-0104 in the
+# repair), and before the SPEF again, so that a net that the repair changes is estimated from the placement and
+# every other net keeps its extracted wires. The edited clock nets keep theirs too, without the moved pins.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $input_spef
+}
+report "after the clock and slew edits"
+
+
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+global_route -start_incremental
+
+# On a routed block, repair_timing builds its buffer trees from the global routes, and the routes that the router
+# took from the guides of a routed database missed pins of their nets (RSZ-0074). The wires are detached for the
+# repair, so that it works from the placement, and the unchanged nets get them back after it.
+set detached [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_detach $wire
+    dict set detached [$net getName] $wire
+  }
+}
+est::set_parasitics_src placement
 
 # The margins cover the difference between this extraction and sign-off's, and the new wires.
 source $::env(PROJECT_SCRIPTS)/hold_cells.tcl
