@@ -13,8 +13,8 @@ Testbench
 =========
 
 The testbench drives ``clk`` at 1 ns and ``aclk`` at 2 ns with rising edges
-aligned, a source that obeys the credit loop of about 1,060 credits, and an
-AXI4-Lite master. Every output beat is compared with the model in the cycle
+aligned (both at 5 ns in ``shift``), a source that obeys the credit loop of
+about 1,060 credits, and an AXI4-Lite master. Every output beat is compared with the model in the cycle
 in which it is due. In every cycle it checks that ``out_sof``, ``out_eof``
 and ``out_data`` are 0 while ``out_valid`` is 0, that ``out_valid`` stays 0
 after ``out_eof`` until the next frame, and every AXI output. Each run counts
@@ -60,11 +60,19 @@ accepted beats, output beats and credits at its end and has a watchdog.
      - Reset values, reads and writes, strobes, read-only and unmapped
        registers, a read and a write of one register in one cycle,
        back-pressure, requests held through ``aresetn``, ``BUSY``
+   * - ``shift``
+     - A checked one-row frame, then ``shift`` with both clock ports on the
+       test clock: a lone ``in_sof`` beat, beats every second and every fifth
+       cycle after core resets, and random pixel and AXI4-Lite inputs. The
+       one-access assertion of the SRAM wrappers must stay quiet while every
+       clock gate is open. Then the power-up sequence and two checked frames
+       in ``func``
 
 Results
 =======
 
-All figures below come from ``signoff run`` at commit 92f1118.
+All figures below come from the ``signoff run`` of run r32 at commit 6e25b82,
+whose RTL and testbench are those of the final database.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +82,7 @@ All figures below come from ``signoff run`` at commit 92f1118.
      - Measured
      - Limit
    * - Bench runs passing
-     - 10 of 10, 42 s
+     - 11 of 11, 83 s
      - all, under 40 s of simulation
    * - ``quads_per_cycle``
      - 1.0
@@ -95,16 +103,13 @@ All figures below come from ``signoff run`` at commit 92f1118.
      - 19 of 20
      - 14 of 20
 
-The sign-off run r19 at commit c59c5c1 (the RTL of commit 8a71ce1, whose
-accumulator change came after 92f1118) drew another set of mutants and caught
-29 of 30 over all modules and 18 of 20 in control logic. Its survivors are
-mutants 12 and 95, which are the two studied below, and mutant 90, which is
-studied after them.
+The survivors of that draw are mutants 12 and 95, which are studied below.
+Mutant 90, a survivor of the draw of run r19, is studied after them.
 
 Surviving mutants
 =================
 
-Two mutants survive the draw at 92f1118. Both were studied with a probe
+Mutants 12 and 95 were studied with a probe
 copy of the bench that traces the line buffers, windows, distances, scores
 and outputs, and with a random bench that compares the outputs of the original and the mutated RTL
 over 305 seeds of short frames with gaps, stray beats and core resets in

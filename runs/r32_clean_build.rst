@@ -35,6 +35,13 @@ Outline
 
 The die is 324.0 by 162.0 um, 52,488 um2 (the specification's limit is 52,500). The floorplan stage's timing
 repair takes 65 um2 off the cells between the outline hook and ``2_floorplan.odb``, which placement starts from.
+On a bad input, the synthesized netlist before the scan swap given as ``FLOORPLAN_DB``, the check fails as it
+should:
+
+.. code-block:: text
+
+   FAIL starting utilization                         51.25 % (cells 12844 um2, macros 12640 um2)
+   check_floorplan: 1 failures
 
 Sign-off
 --------

@@ -138,6 +138,7 @@ proc late_drivers {registers limit} {
 
 set registers [port_registers]
 set moved {}
+set vacated {}
 lassign [late_drivers $registers 35.0] drivers worst
 puts [format "eco: port registers at most %+.1f ps from the mean at the slow corner, %d late drivers" \
   $worst [dict size $drivers]]
@@ -160,8 +161,30 @@ dict for {driver offsets} $drivers {
   $input disconnect
   $input connect $parent
   lappend moved $driver
+  lappend vacated [$net getName]
   puts [format "eco: %s moved from %s to %s, port registers up to %+.1f ps" [$driver getName] [$net getName] \
     [$parent getName] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# A tree buffer whose every load moved up is taken out, since the router refuses a driver without a guide
+# (DRT-0222).
+set removed 0
+foreach name $vacated {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads]} continue
+  set buffer [[$net getFirstOutput] getInst]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+  puts "eco: [$buffer getName] and [$net getName] taken out, no load left"
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  incr removed
 }
 
 lassign [late_drivers $registers 35.0] drivers worst
