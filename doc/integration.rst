@@ -55,43 +55,24 @@ hold uncertainty of every path between the two clocks. Inside the block the
 ``aclk`` tree is balanced to the mean register arrival of ``clk`` within
 20 ps.
 
-.. list-table:: Insertion delay from the clock port to the mean register of the final database
+.. list-table:: Insertion delay from the clock port to the mean register of the final database of run r32
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``aclk`` minus ``clk``
-     - Source
    * - SS
-     - 538.8 ps
-     - +14.6 ps
-     - clock report (``make clock-report``) on the final database of run r17,
-       and the clock check of the sign-off run r19 (553.4 ps for ``aclk``)
+     - 581.4 ps
+     - +9.9 ps
    * - TT
-     - 375.2 ps
-     - +11.7 ps
-     - clock check of the sign-off run r19 (386.9 ps for ``aclk``); the
-       clock report covers the two corners of the flow only
+     - 406.6 ps
+     - +9.4 ps
    * - FF
-     - 282.7 ps
-     - +7.6 ps
-     - clock report on the final database of run r17, and the clock check of
-       the sign-off run r19 (290.3 ps for ``aclk``)
+     - 307.0 ps
+     - +7.0 ps
 
-The database before the ECO (run r11) read 537.0, 373.8 and 281.5 ps for
-``clk`` and +17.5, +13.9 and +9.4 ps for ``aclk`` minus ``clk`` at SS, TT and
-FF.
-
-Release 1.1 (tag ``v1.1``), whose views stand in the project's ``views/``
-folder, reads on the final database of run r27, which its clean build r28
-repeats at every checkpoint, 562.8 ps at SS, 392.4 ps at TT and 296.0 ps at FF for ``clk``, and
-+1.4 ps, +4.6 ps and +4.0 ps for ``aclk`` minus ``clk`` (clock report on its
-final database at SS and FF; at TT the mean register arrivals of the sign-off
-clock check, 392.4 ps and 397.0 ps). Its workload
-power is 100.09 mW at SS. Idle power on the final database of r28 (the
-idle-power script, 99.41% of pins annotated, 0 of 154 clock gates open):
-30.87 mW at SS and 31.09 mW at TT, 28.19 mW of it the macros. The signed-off views of release
-1.0, which the figures above describe, are kept in tag ``v1.0``.
+The SS and FF figures come from the clock report (``make clock-report``), and
+the TT figures from the clock check of the sign-off run, which times TT as well.
 
 The SoC tree must allow for these delays when it balances the block against
 its neighbours. The port budgets of the block count from the mean register
@@ -151,12 +132,22 @@ In ``func`` mode ``scan_en`` must be 0 and ``scan_in`` may be tied to 0.
 ``scan_out`` has no function. In ``shift`` mode ``scan_en`` is 1 and both
 clock ports carry the 200 MHz test clock. In ``shift`` the pixel and
 AXI4-Lite inputs are free. ``func`` mode after ``shift`` starts with the
-power-up sequence. The block has eight chains, from
-``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 shift on ``clk`` and chain 7
-on ``aclk``. The scan ports are timed with 2.0 ns of input and output delay at
-200 MHz. Chains 0 to 6 hold 2,235 or 2,236 flops each and chain 7 holds 585.
-Each scan flop has only an inverted output, so chains 0 and 7 deliver their
-pattern inverted at ``scan_out``.
+power-up sequence. The block has eight chains, from ``scan_in[n]`` to
+``scan_out[n]``. Chains 0 to 6 shift on ``clk`` and chain 7 on ``aclk``.
+Chains 0 to 6 hold 2,235 or 2,236 flops each and chain 7 holds 585. Each scan
+flop has only an inverted output, so chains 0 and 7 deliver their pattern
+inverted at ``scan_out``.
+
+The scan ports, ``scan_en`` included, are timed with 2.0 ns of input and
+output delay at 200 MHz. Like every port budget, the delay counts from the
+mean register arrival of the test clock edge, which follows the edge at the
+``clk`` port by the insertion delay above. A change of ``scan_en`` must
+therefore reach the port no earlier than the mean register arrival after a
+test clock edge and no later than 2.0 ns after it, so that the next edge is
+the first to see it. On the final database of run r32 that window is 0.58 to
+2.58 ns after the edge at the ``clk`` port at SS and 0.31 to 2.31 ns at FF,
+and the block meets setup and hold on all 16,400 endpoints that ``scan_en``
+reaches, with at least 27.5 ps of hold at FF.
 
 Power and physical data
 =======================
@@ -169,10 +160,10 @@ and the SoC grid must join them from M8 over the whole block, not only at the
 edges. The limit of the block for static IR drop is 3% per rail from these pins,
 18.9 mV at 0.63 V, with 3 mW on each 256x128 macro and 1.5 mW on each 256x64
 macro. The drop of the SoC grid down to the M7 pins adds to it, and the SoC
-budget must leave this share to the block. The block's own drop is 6.0 mV
-(0.95%) with the sources at the M7 pins (run r11; the grid and the macros
-did not change after it). The final database draws 101.2 mW on the sustained
-workload at SS (run r18). Run r11 read 100.8 mW, 55.4 mW of it in the macros.
+budget must leave this share to the block. On the final database of run r32
+the block's own drop is 13.2 mV (2.1%) with the sources at the M7 pins, and
+the block draws 100.45 mW on the sustained workload at SS, 55.37 mW of it in
+the macros.
 
 The macros have typical views only. Their timing carries a 10% derate at
 every corner, and their power and the timing of paths that touch them are
@@ -236,7 +227,7 @@ standard cells is 0.48 mW at SS and 0.047 mW at TT. At SS the RVT cells,
 The sustained workload draws 101.2 mW at SS for comparison (run r18).
 
 The figures come from the idle-power script (``make idle-power``) on the
-final database of the clean rebuild r19, whose trim ended with the figures of
+final database of release 1.0's clean rebuild r19, not on the current layout, whose trim ended with the figures of
 run r17 to the last digit. The
 routed database of run r11, before the ECO and the clock trim, gave 30.62 mW
 at SS and 30.71 mW at TT. The script writes a netlist from the database and
@@ -266,8 +257,8 @@ Timing views
 The Liberty views are written with ``write_timing_model`` from the routed
 block, one session a corner, without a port driver. ``make liberty-check``
 holds each port group of the SS and FF views to the flat timing of the same
-ports with a tolerance of 2 ps, and passed on the views of the final database
-of run r17, which are the views committed with the block. The views carry no OCV derate, since the model is
+ports with a tolerance of 2 ps. It passed on the views of run r32, and on
+release 1.1's views (run r27), which are the views committed with the block. The views carry no OCV derate, since the model is
 written without one. The SoC timer therefore derates their clock-to-output
 arcs but not their setup and hold arcs, which read about 5% of the path
 optimistic (12 ps on the setup of ``in_valid`` at SS). The SoC must add this
@@ -302,12 +293,13 @@ Hand-off views
 Checks not run
 ==============
 
-The final database is signed off: the full sign-off run r18 on the database
-of run r17, and the clean rebuild r19 with its own sign-off run, ended in
-SIGNOFF PASS with every check. What that leaves unchecked:
+The layout of this release is not signed off yet: the sign-off run r32
+failed on port-register arrivals, slew and shift-mode crossings, which the
+ECO stage and the shift SDC now address (see the README). Release 1.1 (run
+r28) is signed off. Beyond that, these are unchecked:
 
 - The DRC deck runs on a sample of windows of the die that the sign-off
-  command chooses (103 of 512 in runs r11 and r19), not on the whole layout.
+  command chooses (113 of 561 in run r32), not on the whole layout.
 - The kit has no LVS deck, so the layout is traced to the cell pins only.
 - The macro views are typical only, so their timing carries a 10% derate
   and their power is an estimate.
