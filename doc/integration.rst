@@ -293,10 +293,9 @@ Hand-off views
 Checks not run
 ==============
 
-The layout of this release is not signed off yet: the sign-off run r32
-failed on port-register arrivals, slew and shift-mode crossings, which the
-ECO stage and the shift SDC now address (see the README). Release 1.1 (run
-r28) is signed off. Beyond that, these are unchecked:
+The layout of this release is not signed off: its sign-off run r33 fails one
+item, two ``clk`` port registers 55.0 ps after the mean at SS against 50 ps
+(see the README). Release 1.1 (run r28) is signed off. Beyond that, these are unchecked:
 
 - The DRC deck runs on a sample of windows of the die that the sign-off
   command chooses (113 of 561 in run r32), not on the whole layout.

@@ -37,8 +37,30 @@ two tree buffers with no load, which the router refuses; they are now taken out.
 The arrivals after the moves keep the extracted wires of the edited clock nets without the moved pins, so they
 are estimates.
 
-Not finished
-------------
+Result
+------
 
-The detailed route from the guides was running (23,239 markers after its first iteration) when the session's
-work had to land. The final database, the views, the sign-off run and the own checks of r33 were not run.
+The route from the guides ended with 0 markers; after the ECO +2.2 ps setup at SS and +5.2 ps hold at FF, and the
+vt stage swapped one cell (+6.9 ps at SS). ``signoff run --record`` on the final database, with r33's views copied
+to ``views/``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sucrose_mfnr (not signed off): 28 passed; failed: clocks
+   fail port_skew/func/SS/clk: 0.054996 ns (at most 0.05), u_line_ref.u_even/read_pending$_SDFF_PN0_/CLK at 0.6364,
+        mean 0.5814; 2 of 989 port registers over
+   figures: setup_slack_ns=0.006858 hold_slack_ns=0.006201 power_mw=100.46 cell_area_um2=15045 die_area_um2=52488
+
+``crossings``, ``electrical``, ``slack`` (36 of 36) and ``rebuilt`` (5 of 5) pass. Own checks: four-state, scan
+shift (8 chains), Vt mix (0.4% SLVT, 81.1% RVT), clock report, Liberty check (SS and FF within 2.0 ps) and LEF
+check (396 pins) pass. Hold buffers 5,458.
+
+.. code-block:: text
+
+   clock corner registers      mean       min       max      skew  insertion
+   clk   slow       15651     581.4     530.1     640.7     110.6      581.4
+   clk   fast       15651     307.1     284.5     351.0      66.5      307.1
+
+The two ``read_pending`` registers of ``u_line_ref`` moved from +78.0 to +55.0 ps, while the ECO's own timing read
++33.4 ps at most: its arrivals after the moves kept the extracted wires of the edited clock nets without the moved
+pins, so the estimate fell 20 ps short. A further move for that branch, judged on a fresh extraction, was not run.

@@ -31,4 +31,4 @@ r29,scan,grt,,,,0,,,2bc7d81,"trials: gated leaves moved not split (d677a77) from
 r30,scan,signoff,0.0089,,-0.0078,0,0,14858,2bc7d81,"clean make signoff of 2bc7d81 (gated leaves moved, hold buffers sized in the ECO): hold buffers 4971 (4008 tree, 513 global route, 450 ECO), 4234 made smaller; clk skew 107.9 SS 65.6 FF; power 99.938 mW; SIGNOFF FAIL on slack (hold -7.8 ps SS, -3.7 TT, -6.4 FF, all from input ports through resized hold buffers) and rebuilt (old views); clocks and own checks pass; both changes reverted in dd423d4"
 r31,scan,release,0.0113,,0.0078,0,0,15045,a954fb8,"signoff run --release on r28's build from the project folder (flow files of 12b7efd): SIGNOFF PASS with 31 checks (lock 3 of 3, rebuilt 5 of 5, faults 6 of 6, record 16 of 16); idle power 30.87 mW SS 31.09 mW TT on the same final database; tag v1.1 on 12b7efd"
 r32,scan,signoff,0.0061,,0.0060,0,0,15045,6e25b82,"clean make signoff with scan_en timed in shift (flow SDC with scan_en free), the outline sized on the scan netlist (core 315.36 x 157.68 um, die 52488 um2, 53.52% at the start of placement) and the wrapper assertion outside shift: hold buffers 5456 (4577 tree, 149 global route, 321 ECO); clk skew 129.3 SS 71.3 FF; SIGNOFF FAIL on crossings (shift, clk and aclk unrelated test clocks), clocks (30 port registers over 50 ps at SS, worst +78.0 ps, 9 at TT), electrical (3 pins over the slew limit at SS), rebuilt and record (views and record of release 1.1); own checks pass"
-r33,scan,eco,,,,,,,8e364f2,"ECO stage again on r32 routed database with the clock moves (8 drivers up a level, 2 unloaded tree buffers taken out; port registers -45.2 to +33.4 ps at SS on the ECO timing) and one SDFHx1 to SDFHx2 for slew; 323 hold buffers; three earlier starts stopped on EST-0104 (twice) and DRT-0222; detailed route from guides not finished when the work landed"
+r33,scan,signoff,0.0069,,0.0062,0,0,15045,8e364f2,"ECO stage again on r32 routed database: 8 clock drivers up a level, 2 unloaded tree buffers taken out, one SDFHx1 to SDFHx2 for slew, 323 hold buffers (5458 in all); three earlier starts stopped on EST-0104 (twice) and DRT-0222; clk skew 110.6 SS 66.5 FF; signoff run --record SIGNOFF FAIL on clocks only (2 of 989 port registers over 50 ps at SS, +55.0 ps), crossings electrical slack rebuilt pass; own checks pass"

@@ -9,7 +9,7 @@ The block is a flat ASAP7 design at 1.0 GHz with ten SRAM macros.
 ![layout](doc/layout.png)
 
 The picture shows the placement of the final database of run r32, before the
-ECO of run r33, coloured by
+ECO of run r33 (which moved no cell beyond legalization), coloured by
 unit (`make layout-image`). The ten macros stand in one row along the north
 edge (the reference pair, the three alternate pairs, then the distance
 buffer's column), with the datapath below them from the input pins on the
@@ -19,34 +19,32 @@ west edge to the output pins on the east edge.
 
 Run r32 is a clean `make signoff` with an empty `build/` of commit 6e25b82
 (stage inputs of 82c5aa9): every stage from RTL to GDS, the views, the full
-`signoff run` and the project's own checks (records in `runs/`). It ended in
-SIGNOFF FAIL on three checks: `clocks` (30 of 989 port registers more than
-50 ps after the mean at SS), `electrical` (three pins over their slew limit
-at SS) and `crossings` (in `shift`), besides `rebuilt` and `record`, which
-compare with release 1.1's views and figures. The shift SDC of commit f6a4781
-mends the crossings (`signoff run --only crossings,sdc,constrained,exceptions`
-passes on r32's database). The ECO stage of commit 8e364f2 moves the clock
-drivers of the late port registers one level up and resizes the slew
-drivers; its run on r32's routed database (run r33) had not finished its
-detailed route when this was written, so the layout is not signed off. The
-table gives r32's figures. SS is 0.63 V and 100 C, FF the fast corner.
+`signoff run` and the project's own checks. It failed `clocks`, `electrical`
+and `crossings` (in `shift`). Run r33 is the ECO stage of commit 8e364f2 and
+the stages after it on r32's routed database, with the shift SDC of commit
+f6a4781, the views, `signoff run --record` and every own check. It ends in
+SIGNOFF FAIL on one item: two `clk` port registers arrive 55.0 ps after the
+mean at SS, against 50 ps. Every other check passes, and every own check
+passes. So the layout is not signed off. The table gives r33's figures where
+the ECO changed them (records in `runs/`). SS is 0.63 V and 100 C, FF the
+fast corner.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met in both modes at SS, TT and FF with extracted wires: worst setup +6.1 ps (SS), worst hold +6.0 ps (FF) | r32 | 6e25b82 |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met in both modes at SS, TT and FF with extracted wires: worst setup +6.9 ps (SS), worst hold +6.2 ps (FF) | r33 | 8e364f2 |
 | AXI4-Lite clock | 500 MHz, `clk` divided by two | `aclk` mean register arrival 9.9 ps after `clk`'s at SS and 7.0 ps at FF | r32 | 6e25b82 |
-| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | missed: 30 of 989 `clk` port registers over 50 ps at SS (worst +78.0 ps) and 9 at TT, 0 at FF; clock-pin slew at most 57.4 ps at TT (`clocks` fails) | r32 | 6e25b82 |
-| Clock skew | at most 100 ps at SS and 60 ps at FF | missed: 129.3 ps at SS and 71.3 ps at FF (clock report) | r32 | 6e25b82 |
+| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | missed by 5.0 ps: 2 of 989 `clk` port registers over 50 ps at SS (`u_line_ref` `read_pending`, +55.0 ps), none at TT or FF (r32: 30, worst +78.0 ps); clock-pin slew at most 57.8 ps at TT | r33 | 8e364f2 |
+| Clock skew | at most 100 ps at SS and 60 ps at FF | missed: 110.6 ps at SS and 66.5 ps at FF (clock report; r32 129.3 and 71.3) | r33 | 8e364f2 |
 | Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between `clk` and `aclk` (`sdc` passes) | r32 | 6e25b82 |
 | Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`, bench `workload`) | r32 | 6e25b82 |
 | Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | r32 | 6e25b82 |
 | Port budgets | 400 ps in, 450 ps out, 1.1 ns AXI, 2.0 ns of 5.0 ns for `scan_*` in `shift` (`scan_en` included) | in both SDC files, against the mean register clock arrival (`sdc` passes); `scan_en` timed in `shift` on 16,400 endpoints, worst setup +2.01 ns (SS), worst hold +27.5 ps (FF) | r32 | 6e25b82 |
 | Outline | 2:1 at 54% starting utilization, die at most 52,500 um2 | core 315.4 by 157.7 um, die 324.0 by 162.0 um (52,488 um2); 53.5% at the start of placement (floorplan check on `2_floorplan.odb`), 56.1% routed | r32 | 6e25b82 |
 | Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side (floorplan check); the LEF check passes on the views | r32 | 6e25b82 |
-| Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker in the 113 windows that the deck ran | r32 | 6e25b82 |
-| Static IR drop | 3% per rail | 13.2 mV (2.1%) on VSS, 13.1 mV on VDD, fed at the M7 pins | r32 | 6e25b82 |
-| Power | no target | 100.45 mW on the workload at SS (estimate, typical macro views) | r32 | 6e25b82 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 0.4% SLVT, 18.4% LVT, 81.1% RVT of 101,020 logic cells (`make vt-report`) | r32 | 6e25b82 |
+| Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker in the 113 windows that the deck ran | r33 | 8e364f2 |
+| Static IR drop | 3% per rail | 13.1 mV (2.08%), fed at the M7 pins | r33 | 8e364f2 |
+| Power | no target | 100.46 mW on the workload at SS (estimate, typical macro views) | r33 | 8e364f2 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 0.4% SLVT, 81.1% RVT (`make vt-report`) | r33 | 8e364f2 |
 | Size | about 50,000 cells | 93,929 cells after synthesis (ALTERNATES = 3), 101,020 logic cells in the final database | r32 | 6e25b82 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | r32 | 6e25b82 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r32 | 6e25b82 |
@@ -57,22 +55,20 @@ table gives r32's figures. SS is 0.63 V and 100 C, FF the fast corner.
 Closed: every target in the table above that is not marked missed, and
 every check of r32's `signoff run` except those below.
 
-Open sign-off checks of r32, each with its mend in the flow and not yet
-judged on a final database: `clocks` (port registers; the ECO's clock moves,
-+33.4 ps at most at the slow corner on the ECO's own timing), `electrical`
-(slew; the ECO's resizing, no pin over on its own timing), `crossings` in
-`shift` (passes with the new SDC on r32's database), and `rebuilt` and
-`record`, which need the views and `runs/signoff.csv` of the new final
-database. They are not rows of `signoff/pending`, whose locked list holds
-none of them.
+Open: `clocks` item `port_skew/func/SS/clk` of r33, 2 of 989 port registers
+over 50 ps at SS (worst +55.0 ps, the two `read_pending` registers of
+`u_line_ref`, below a wire buffer of the tree's macro-row net). The ECO's
+timing read them at +33.4 ps at most, on extracted wires that lacked the
+moved pins, so its estimate was 20 ps short. It is not a row of
+`signoff/pending`, whose locked list does not hold it.
 
 Listed misses, with their causes (records in `runs/`):
 
-- `clk` skew, largest minus smallest register arrival: 129.3 ps at SS
-  and 71.3 ps at FF, against the specification's 100 and 60 ps (clock
-  report on r32's final database). The tree of the larger core has longer
+- `clk` skew, largest minus smallest register arrival: 110.6 ps at SS
+  and 66.5 ps at FF, against the specification's 100 and 60 ps (clock
+  report on r33's final database). The tree of the larger core has longer
   branches, and the tree stage balances them on placement parasitics.
-- Hold buffers 5,456 and cell area 15,045 um2 (r32), against release 1.1's goals
+- Hold buffers 5,458 and cell area 15,045 um2 (r33), against release 1.1's goals
   of 5,000 and 15,000 um2 (5,126 and 15,045 in release 1.1). The OCV derate
   below the common point of two clock paths sets most of them (run r23), and
   the flow now also repairs hold on the scan enable and the chains.
@@ -92,7 +88,7 @@ Open, or checked less than in full:
   (`doc/integration.rst`, Timing views).
 - The final netlist is proved equal to the synthesized netlist with
   `scan_en` at 0 and the scan outputs left out: 16,236 of 16,236 registers,
-  92 outputs and 1,262 macro inputs (r32).
+  92 outputs and 1,262 macro inputs (r32 and r33).
 - Coverage misses two lines (`rtl/mfnr_ingress.sv` lines 129 and 130) and
   two branches (the case at `rtl/mfnr_ingress.sv` line 129 and the condition
   at `rtl/mfnr_normalize.sv` line 173).
@@ -121,7 +117,7 @@ Open, or checked less than in full:
 |---|---|---|---|
 | 1.0 (tag `v1.0`) | c59c5c1 | r19, r20 | first signed-off layout, with a clock trim after routing |
 | 1.1 (tag `v1.1`) | 12b7efd | r28, r31 | the clock tree balanced at its own stage, no clock edit after routing |
-| main, not signed off | 8e364f2 | r32 (fail), r33 (not finished) | `scan_en` timed in `shift`; the outline sized on the netlist with its scan flops; the SRAM wrapper's assertion applies outside `shift` |
+| main, not signed off | 8e364f2 | r32, r33 (both fail) | `scan_en` timed in `shift`; the outline sized on the netlist with its scan flops; the SRAM wrapper's assertion applies outside `shift` |
 
 To build a release again, check out its commit and run `make signoff` with an
 empty `build/`. The clock trim of 1.0 (`trim.tcl`, `eco_clock.tcl`) runs only
@@ -130,10 +126,10 @@ in that commit's flow; later layouts do not need it.
 ## Status
 
 The signed-off releases are 1.0 (commit c59c5c1, tag `v1.0`) and 1.1
-(commit 12b7efd, tag `v1.1`, run r28). Main's layout (run r32 and the ECO of
-run r33) is not signed off. Its next step is to finish r33 (`make signoff`
-takes it up at the ECO stage), then commit the views and `runs/signoff.csv`
-that its `signoff run --record` writes.
+(commit 12b7efd, tag `v1.1`, run r28). Main's layout (run r33) is not signed off: one `clocks` item
+misses by 5.0 ps. `views/` and `runs/signoff.csv` are r33's (`rebuilt` 5 of 5;
+`--record` wrote 14 figures). The next step is a further clock move for the
+two `read_pending` registers, judged on a fresh extraction.
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten

@@ -5,7 +5,7 @@ copied here from the build that a sign-off run judges. The `[[rebuilt]]` entries
 configuration compare them with a fresh build. GDS, SPEF and the netlist are
 built, not committed.
 
-The views here are release 1.1's: written by run r27, the build of commit
-ee241d0, and equal to those of the clean build r28 of 12b7efd (tag `v1.1`),
-whose `rebuilt` check passed 5 of 5. The views of release 1.0 are in tag
-`v1.0`.
+The views here are those of run r33, the final database of the ECO of
+commit 8e364f2 on the routed database of run r32; that layout is not signed
+off (one `clocks` item). The views of releases 1.0 and 1.1 are in commits
+c59c5c1 and 12b7efd.
