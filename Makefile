@@ -33,8 +33,8 @@ INPUTS_cts := flow/backend.mk flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
   flow/scripts/hold_cells.tcl \
   flow/scripts/scan_restitch.tcl
 INPUTS_route := flow/route.mk flow/scripts/pre_drt.tcl flow/scripts/pre_grt.tcl flow/scripts/hold_cells.tcl
-INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_cells.tcl
-INPUTS_vt := flow/scripts/eco_vt.tcl
+INPUTS_eco := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/hold_cells.tcl flow/scripts/port_registers.tcl
+INPUTS_vt := flow/scripts/eco_vt.tcl flow/scripts/port_registers.tcl
 INPUTS_final :=
 
 PREVIOUS_floorplan := synth

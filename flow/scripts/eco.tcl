@@ -91,19 +91,7 @@ report "before the ECO"
 # drivers above such registers come out late, so each driver whose port registers arrive more than 35 ps after the
 # mean at the slow corner takes its clock from the net above its own input net, one buffer higher in the tree. The
 # figures after the moves keep the extracted wires of the edited nets, without the moved pins.
-proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] in {clk aclk scan_en}} continue
-    lappend inputs $port
-  }
-  set registers {}
-  foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
-    if {[$pin is_top_level_port]} continue
-    dict set registers [sta::sta_to_db_inst [$pin instance]] 1
-  }
-  return [dict keys $registers]
-}
+source $::env(PROJECT_SCRIPTS)/port_registers.tcl
 
 proc clock_input {inst} {
   foreach name {A CLK} {
@@ -116,17 +104,12 @@ proc clock_input {inst} {
 }
 
 proc late_drivers {registers limit} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set mean [dict get $means slow]
-  set arrivals [dict create]
-  dict for {pin corners} $pins {
-    dict set arrivals [sta::sta_to_db_inst [$pin instance]] [expr {([dict get $corners slow] - $mean) * 1e12}]
-  }
+  set offsets [dict get [port_register_offsets $registers] slow]
   set drivers [dict create]
   set worst -1e9
   foreach inst $registers {
-    if {![dict exists $arrivals $inst]} continue
-    set offset [dict get $arrivals $inst]
+    if {![dict exists $offsets $inst]} continue
+    set offset [dict get $offsets $inst]
     set worst [expr {max($worst, $offset)}]
     if {$offset > $limit} {
       set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -189,16 +172,11 @@ foreach name $vacated {
 
 lassign [late_drivers $registers 35.0] drivers worst
 puts [format "eco: after the moves, port registers at most %+.1f ps from the mean at the slow corner" $worst]
+set offsets [port_register_offsets $registers]
 foreach corner $::env(CORNERS) {
-  lassign [::clock_arrival::measure clk] name pins means
-  set offsets {}
-  dict for {pin corners} $pins {
-    if {[sta::sta_to_db_inst [$pin instance]] in $registers} {
-      lappend offsets [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
-    }
-  }
+  set values [dict values [dict get $offsets $corner]]
   puts [format "eco: after the moves, %s port registers from %+.1f to %+.1f ps of the mean" $corner \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # slew

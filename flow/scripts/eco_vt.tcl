@@ -1,11 +1,12 @@
-# Setup repair by threshold voltage on the routed database
+# Clock and setup repair by threshold voltage on the routed database
 # After the ECO's route a few setup paths can end under the margin on the extracted wires, since the ECO repaired
 # setup on estimates of the nets that it changed (run r23: -5.8 ps at SS on g_alt[0].u_mean/column_sum). A cell of
 # the ASAP7 library has the same outline and pins in every threshold voltage, only its implant layers differ, so
 # a swap to a faster flavour needs no new wire and keeps the routed database and its SPEF valid. On each path under
 # the margin at SS, the logic cell with the longest delay goes from RVT to LVT or from LVT to SLVT, a round at a
-# time. Registers, clock gates, clock buffers and hold buffers are left as they are, and hold is checked at both
-# corners after the swaps.
+# time. Registers, clock gates, clock buffers and hold buffers are left as they are there, and hold is checked at
+# both corners after the swaps. Before that, clock buffers above port registers that arrive late go to a faster
+# flavour (see "late port registers" below).
 proc fail {message} {
   puts "eco_vt: FAIL $message"
   exit 1
@@ -50,12 +51,6 @@ proc report {when} {
       [worst $corner min]]
   }
 }
-report "before the swaps"
-set hold_before [dict create]
-foreach corner $::env(CORNERS) {
-  dict set hold_before $corner [worst $corner min]
-}
-
 proc faster {master} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master]} {
@@ -63,6 +58,12 @@ proc faster {master} {
     }
   }
   return ""
+}
+
+report "before the swaps"
+set hold_before [dict create]
+foreach corner $::env(CORNERS) {
+  dict set hold_before $corner [worst $corner min]
 }
 
 proc swappable {inst} {
@@ -77,6 +78,103 @@ proc swappable {inst} {
 }
 
 set block [ord::get_db_block]
+
+# late port registers
+# The ECO judges its clock moves on the route stage's extracted wires, in which an edited clock net keeps its old
+# wires, so a moved branch can still arrive late. Here, on the extraction of the ECO's own route, a port register
+# that arrives more than 35 ps after the mean at some corner gets a faster clock: the lowest tree buffer on its
+# clock path that has a faster flavour goes one step, from RVT to LVT or from LVT to SLVT, a round at a time. A
+# round that would put a port register more than 35 ps before the mean at some corner (or one already that early
+# 1 ps earlier still) is taken back, and the step ends there. The limit is 50 ps; the rest covers the difference
+# between this extraction and sign-off's.
+source $::env(PROJECT_SCRIPTS)/port_registers.tcl
+set registers [port_registers]
+set clock_limit 35.0
+
+proc clock_extremes {offsets} {
+  set late {}
+  set earliest 1e9
+  dict for {corner values} $offsets {
+    dict for {inst offset} $values {
+      if {$offset > $::clock_limit && $inst ni $late} {
+        lappend late $inst
+      }
+      set earliest [expr {min($earliest, $offset)}]
+    }
+  }
+  return [list $late $earliest]
+}
+
+# the lowest buffer above a register's clock pin that has a faster flavour; clock gates are passed through
+proc faster_clock_buffer {inst} {
+  set iterm [$inst findITerm CLK]
+  while 1 {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set above [$driver getInst]
+    set master [[$above getMaster] getName]
+    if {[regexp {^BUF} $master] && [faster $master] ne ""} {
+      return $above
+    }
+    if {![regexp {^(BUF|ICG)} $master]} {
+      return NULL
+    }
+    set iterm [$above findITerm [expr {[regexp {^ICG} $master] ? "CLK" : "A"}]]
+  }
+}
+
+set clock_swapped {}
+lassign [clock_extremes [port_register_offsets $registers]] late earliest_before
+for {set round 1} {$round <= 6} {incr round} {
+  lassign [clock_extremes [port_register_offsets $registers]] late earliest
+  if {![llength $late]} break
+  set picked [dict create]
+  foreach inst $late {
+    set buffer [faster_clock_buffer $inst]
+    if {$buffer eq "NULL"} {
+      puts "eco_vt: no faster clock buffer above [$inst getName]"
+      continue
+    }
+    dict set picked [$buffer getName] $buffer
+  }
+  if {![dict size $picked]} break
+  set round_swaps {}
+  dict for {name buffer} $picked {
+    set from [[$buffer getMaster] getName]
+    set to [faster $from]
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+      fail "no master $to for $name"
+    }
+    $buffer swapMaster $master
+    lappend round_swaps [list $name $from $to]
+  }
+  lassign [clock_extremes [port_register_offsets $registers]] after earliest
+  if {$earliest < -$clock_limit && $earliest < $earliest_before - 1.0} {
+    foreach entry $round_swaps {
+      lassign $entry name from to
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $from]
+    }
+    puts [format "eco_vt: clock round %d taken back, a port register would arrive %.1f ps before the mean" \
+      $round [expr {-$earliest}]]
+    break
+  }
+  lappend clock_swapped {*}$round_swaps
+  puts [format "eco_vt: clock round %d, %d late port registers, %d clock buffers swapped, %d still late" $round \
+    [llength $late] [llength $round_swaps] [llength $after]]
+}
+foreach entry $clock_swapped {
+  puts "eco_vt: clock buffer swapped [join $entry { }]"
+}
+set offsets [port_register_offsets $registers]
+foreach corner $::env(CORNERS) {
+  set values [dict values [dict get $offsets $corner]]
+  puts [format "eco_vt: %s port registers from %+.1f to %+.1f ps of the mean" $corner \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 set swapped {}
 for {set round 1} {$round <= 40} {incr round} {
   set ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
@@ -136,4 +234,4 @@ foreach corner $::env(CORNERS) {
   }
 }
 write_db $::env(VT_OUTPUT)
-puts "eco_vt: [llength $swapped] cells swapped, written $::env(VT_OUTPUT)"
+puts "eco_vt: [llength $clock_swapped] clock buffers and [llength $swapped] cells swapped, written $::env(VT_OUTPUT)"
