@@ -137,7 +137,7 @@ clean:
 FORCE:
 
 # project checks
-.PHONY: ci bench four-state scan-shift vt-mix idle-power clock-report signoff views layout-image liberty-check lef-check vt-report
+.PHONY: ci bench four-state scan-shift vt-mix idle-power clock-report signoff views layout-image liberty-check lef-check vt-report scan-en-report
 ci:
 	scripts/ci.sh
 
@@ -165,7 +165,7 @@ clock-report: final
 signoff: final $(STAMPS)/views.done vt-report
 	mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(NUM_CORES) | tee build/signoff/$(DESIGN).log || true
-	$(MAKE) four-state scan-shift vt-mix clock-report liberty-check lef-check
+	$(MAKE) four-state scan-shift vt-mix clock-report liberty-check lef-check scan-en-report
 	grep -q '^SIGNOFF PASS' build/signoff/$(DESIGN).log
 
 # hand-off views, one session a corner
@@ -218,6 +218,16 @@ liberty-check: views
 lef-check: views
 	LEF=$(VIEWS)/$(DESIGN).lef DATABASE=$(RESULTS)/6_final.odb \
 	  openroad -python -no_splash -exit scripts/lef_check.py
+
+# paths from scan_en in the shift mode, at the slow and the fast corner, on the views' extraction
+scan-en-report: views
+	for corner in SS FF; do \
+	  libs='$(call view_libs,SS)'; \
+	  [ $$corner = FF ] && libs='$(call view_libs,FF)'; \
+	  DATABASE=$(RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEW_LIBS="$$libs" SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	    SDC=constraints/$(DESIGN)_shift.sdc openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	    scripts/scan_en_report.tcl || exit 1; \
+	done 2>&1 | tee $(VIEWS)/$(DESIGN)_scan_en.rpt
 
 # Vt mix report of the hand-off, with cells by unit and leakage by flavour at SS and TT
 vt-report: final
