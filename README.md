@@ -59,8 +59,8 @@ Open: `clocks` item `port_skew/func/SS/clk` of r33, 2 of 989 port registers
 over 50 ps at SS (worst +55.0 ps, the two `read_pending` registers of
 `u_line_ref`, below a wire buffer of the tree's macro-row net). The ECO's
 timing read them at +33.4 ps at most, on extracted wires that lacked the
-moved pins, so its estimate was 20 ps short. It is not a row of
-`signoff/pending`, whose locked list does not hold it.
+moved pins, so its estimate was 20 ps short. It stands in
+`signoff/pending` with its figure.
 
 Listed misses, with their causes (records in `runs/`):
 
