@@ -59,8 +59,12 @@ Open: `clocks` item `port_skew/func/SS/clk` of r33, 2 of 989 port registers
 over 50 ps at SS (worst +55.0 ps, the two `read_pending` registers of
 `u_line_ref`, below a wire buffer of the tree's macro-row net). The ECO's
 timing read them at +33.4 ps at most, on extracted wires that lacked the
-moved pins, so its estimate was 20 ps short. It stands in
-`signoff/pending` with its figure.
+moved pins, so its estimate was 20 ps short. The vt stage now swaps the
+clock buffers above such registers to a faster Vt on the ECO's own
+extraction (commit 7a93513); the same swaps on r33's sign-off database with
+the sign-off parasitics put every port register within 33.7 ps of the mean.
+The row is out of `signoff/pending` for the clean run of that commit, since
+sign-off fails a row under which nothing fails.
 
 Listed misses, with their causes (records in `runs/`):
 
