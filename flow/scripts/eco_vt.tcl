@@ -51,6 +51,7 @@ proc report {when} {
       [worst $corner min]]
   }
 }
+
 proc faster {master} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $master]} {
@@ -58,6 +59,22 @@ proc faster {master} {
     }
   }
   return ""
+}
+
+# Each instance of a dict of name to instance goes one flavour faster; returns {name from to} for each.
+proc swap_faster {picked} {
+  set swaps {}
+  dict for {name inst} $picked {
+    set from [[$inst getMaster] getName]
+    set to [faster $from]
+    set master [[ord::get_db] findMaster $to]
+    if {$master eq "NULL"} {
+      fail "no master $to for $name"
+    }
+    $inst swapMaster $master
+    lappend swaps [list $name $from $to]
+  }
+  return $swaps
 }
 
 report "before the swaps"
@@ -140,17 +157,7 @@ for {set round 1} {$round <= 6} {incr round} {
     dict set picked [$buffer getName] $buffer
   }
   if {![dict size $picked]} break
-  set round_swaps {}
-  dict for {name buffer} $picked {
-    set from [[$buffer getMaster] getName]
-    set to [faster $from]
-    set master [[ord::get_db] findMaster $to]
-    if {$master eq "NULL"} {
-      fail "no master $to for $name"
-    }
-    $buffer swapMaster $master
-    lappend round_swaps [list $name $from $to]
-  }
+  set round_swaps [swap_faster $picked]
   lassign [clock_extremes [port_register_offsets $registers]] after earliest
   if {$earliest < -$clock_limit && $earliest < $earliest_before - 1.0} {
     foreach entry $round_swaps {
@@ -206,16 +213,7 @@ for {set round 1} {$round <= 40} {incr round} {
     puts "eco_vt: no cell left to swap on [llength $ends] paths"
     break
   }
-  dict for {name inst} $picked {
-    set from [[$inst getMaster] getName]
-    set to [faster $from]
-    set master [[ord::get_db] findMaster $to]
-    if {$master eq "NULL"} {
-      fail "no master $to for $name"
-    }
-    $inst swapMaster $master
-    lappend swapped [list $name $from $to]
-  }
+  lappend swapped {*}[swap_faster $picked]
   puts [format "eco_vt: round %d, %d paths under %.1f ps, %d cells swapped, worst setup at SS %.1f ps" $round \
     [llength $ends] $margin [dict size $picked] [worst slow max]]
 }
