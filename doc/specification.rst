@@ -905,9 +905,13 @@ Budget
      - 296.0 ps
      - run r27, clock report
 
-No clock edit follows routing. The ECO on the routed block repairs setup and
-hold only, and a last stage swaps cells on setup paths to a faster threshold
-voltage without touching a wire.
+After routing, the tree's cells keep their places. The ECO on the routed block
+moves each clock driver whose port registers arrive more than 35 ps after the
+mean at SS onto the net above its input, one buffer higher, and then repairs
+setup and hold. A last stage reads the extraction of the ECO's route: the tree
+buffer above each port register that still arrives more than 35 ps after the
+mean at some corner goes to a faster threshold voltage, and then cells on
+setup paths do, without touching a wire.
 
 The plan first set no limit on the wire of a leaf. In run r23, 12 register
 clock pins of the free-register tree (``clk_regs``, the 150 registers that no
