@@ -55,7 +55,7 @@ hold uncertainty of every path between the two clocks. Inside the block the
 ``aclk`` tree is balanced to the mean register arrival of ``clk`` within
 20 ps.
 
-.. list-table:: Insertion delay from the clock port to the mean register of the final database of run r32
+.. list-table:: Insertion delay from the clock port to the mean register of the final database of run r34
    :header-rows: 1
 
    * - Corner
@@ -63,16 +63,17 @@ hold uncertainty of every path between the two clocks. Inside the block the
      - ``aclk`` minus ``clk``
    * - SS
      - 581.4 ps
-     - +9.9 ps
+     - +10.0 ps
    * - TT
      - 406.6 ps
      - +9.4 ps
    * - FF
-     - 307.0 ps
+     - 307.1 ps
      - +7.0 ps
 
-The SS and FF figures come from the clock report (``make clock-report``), and
-the TT figures from the clock check of the sign-off run, which times TT as well.
+The SS and FF figures come from the clock report (``make clock-report``) of run
+r35, and the TT figures from the clock check of r35's sign-off run, which times
+TT as well.
 
 The SoC tree must allow for these delays when it balances the block against
 its neighbours. The port budgets of the block count from the mean register
@@ -144,10 +145,12 @@ mean register arrival of the test clock edge, which follows the edge at the
 ``clk`` port by the insertion delay above. A change of ``scan_en`` must
 therefore reach the port no earlier than the mean register arrival after a
 test clock edge and no later than 2.0 ns after it, so that the next edge is
-the first to see it. On the final database of run r32 that window is 0.58 to
-2.58 ns after the edge at the ``clk`` port at SS and 0.31 to 2.31 ns at FF,
-and the block meets setup and hold on all 16,400 endpoints that ``scan_en``
-reaches, with at least 27.5 ps of hold at FF.
+the first to see it. On the final database of run r34 that window is 0.58 to
+2.58 ns after the edge at the ``clk`` port at SS and 0.31 to 2.31 ns at FF.
+``scan_en`` reaches 16,400 endpoints, and each has a setup and a hold check
+from it in ``shift``. The worst setup slack of those paths is +2,013.7 ps at SS
+and +2,429.9 ps at FF, the worst hold slack +61.6 ps at SS and +27.2 ps at FF
+(``make scan-en-report`` in run r35).
 
 Power and physical data
 =======================
@@ -160,10 +163,10 @@ and the SoC grid must join them from M8 over the whole block, not only at the
 edges. The limit of the block for static IR drop is 3% per rail from these pins,
 18.9 mV at 0.63 V, with 3 mW on each 256x128 macro and 1.5 mW on each 256x64
 macro. The drop of the SoC grid down to the M7 pins adds to it, and the SoC
-budget must leave this share to the block. On the final database of run r32
-the block's own drop is 13.2 mV (2.1%) with the sources at the M7 pins, and
-the block draws 100.45 mW on the sustained workload at SS, 55.37 mW of it in
-the macros.
+budget must leave this share to the block. On the final database of run r34
+the block's own drop is 13.1 mV (2.08%) with the sources at the M7 pins, and
+the block draws 100.46 mW on the sustained workload at SS, 55.37 mW of it in
+the macros (sign-off run r35).
 
 The macros have typical views only. Their timing carries a 10% derate at
 every corner, and their power and the timing of paths that touch them are
@@ -257,8 +260,8 @@ Timing views
 The Liberty views are written with ``write_timing_model`` from the routed
 block, one session a corner, without a port driver. ``make liberty-check``
 holds each port group of the SS and FF views to the flat timing of the same
-ports with a tolerance of 2 ps. It passed on the views of run r32, and on
-release 1.1's views (run r27), which are the views committed with the block. The views carry no OCV derate, since the model is
+ports with a tolerance of 2 ps. It passed on the views of run r34, which are
+the views committed with the block (run r35). The views carry no OCV derate, since the model is
 written without one. The SoC timer therefore derates their clock-to-output
 arcs but not their setup and hold arcs, which read about 5% of the path
 optimistic (12 ps on the setup of ``in_valid`` at SS). The SoC must add this
@@ -293,12 +296,11 @@ Hand-off views
 Checks not run
 ==============
 
-The layout of this release is not signed off: its sign-off run r33 fails one
-item, two ``clk`` port registers 55.0 ps after the mean at SS against 50 ps
-(see the README). Release 1.1 (run r28) is signed off. Beyond that, these are unchecked:
+The layout of this block is signed off in run r35. Beyond the sign-off run,
+these are unchecked:
 
 - The DRC deck runs on a sample of windows of the die that the sign-off
-  command chooses (113 of 561 in run r32), not on the whole layout.
+  command chooses (113 of 561 in run r35), not on the whole layout.
 - The kit has no LVS deck, so the layout is traced to the cell pins only.
 - The macro views are typical only, so their timing carries a 10% derate
   and their power is an estimate.

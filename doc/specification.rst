@@ -897,13 +897,13 @@ Budget
      - at most 60 ps
      - target
    * - Skew on the final database, extracted wires
-     - 98.5 ps
-     - 62.6 ps
-     - run r27, clock report (r26: 80.7 ps and 54.4 ps)
+     - 110.6 ps
+     - 56.3 ps
+     - run r35, clock report on r34's final database
    * - Insertion delay on the final database
-     - 562.8 ps
-     - 296.0 ps
-     - run r27, clock report
+     - 581.4 ps
+     - 307.1 ps
+     - run r35, clock report on r34's final database
 
 After routing, the tree's cells keep their places. The ECO on the routed block
 moves each clock driver whose port registers arrive more than 35 ps after the

@@ -71,7 +71,7 @@ accepted beats, output beats and credits at its end and has a watchdog.
 Results
 =======
 
-All figures below come from the ``signoff run`` of run r32 at commit 6e25b82,
+All figures below come from the ``signoff run`` of run r35 at commit ccecf57,
 whose RTL and testbench are those of the final database.
 
 .. list-table::
@@ -82,7 +82,7 @@ whose RTL and testbench are those of the final database.
      - Measured
      - Limit
    * - Bench runs passing
-     - 11 of 11, 83 s
+     - 11 of 11, 73 s
      - all, under 40 s of simulation
    * - ``quads_per_cycle``
      - 1.0
