@@ -195,24 +195,24 @@ clocks, the clock pins of the macros and the leakage of every cell.
      - SLVT
      - Macros
    * - SS, 0.63 V, 100 C
-     - 30.61
-     - 1.509
-     - 0.424
+     - 31.20
+     - 2.140
+     - 0.425
      - 26.90
-     - 1.773
-     - 0.208
-     - 0.213
-     - 0.063
+     - 1.730
+     - 0.163
+     - 0.231
+     - 0.047
      - 1.289
    * - TT, 0.7 V, 25 C
-     - 30.69
-     - 1.915
-     - 0.539
+     - 31.47
+     - 2.700
+     - 0.540
      - 26.90
-     - 1.336
-     - 0.015
-     - 0.021
-     - 0.011
+     - 1.332
+     - 0.012
+     - 0.023
+     - 0.009
      - 1.289
 
 The three clock columns are dynamic power, and with the leakage they add up
@@ -225,15 +225,13 @@ The macros dominate. Their Liberty view charges 1.345 pJ on each clock edge
 whether ``ce_in`` is high or not, so the ten macros draw 26.9 mW from their
 free-running clock pins alone. This view is abstract and typical only, so the
 macro figures are estimates and equal at both corners. The leakage of the
-standard cells is 0.48 mW at SS and 0.047 mW at TT. At SS the RVT cells,
-84.1% of the logic cells, leak 0.21 mW, and the other 15.9% leak 0.28 mW.
-The sustained workload draws 101.2 mW at SS for comparison (run r18).
+standard cells is 0.44 mW at SS and 0.043 mW at TT. At SS the RVT cells,
+81.1% of the logic cells, leak 0.16 mW, and the other 18.9% leak 0.28 mW.
+The sustained workload draws 100.46 mW at SS for comparison (sign-off run
+r35).
 
 The figures come from the idle-power script (``make idle-power``) on the
-final database of release 1.0's clean rebuild r19, not on the current layout, whose trim ended with the figures of
-run r17 to the last digit. The
-routed database of run r11, before the ECO and the clock trim, gave 30.62 mW
-at SS and 30.71 mW at TT. The script writes a netlist from the database and
+final database of run r34. The script writes a netlist from the database and
 simulates it in Icarus with the cell models of the kit, renamed for each Vt
 class, as the scan shift check does. Both resets are held for 16 ``clk``
 cycles and released. ``FRAME_ROWS`` is set to 1 with ``UPDATE``, and one row
@@ -247,11 +245,11 @@ extracted with the flow's RCX rules, the functional constraints with
 propagated clocks and the VCD, and reports power. The leakage by Vt class is
 the sum of the leakage of each instance, grouped by the suffix of its cell
 name, and must add up to the reported total. The script fails when the VCD
-annotates less than 98% of the pins. In run r19 it annotated 99.46% (384,183
-of 386,263 pins), and all 154 clock gates were closed in the window. The
-annotation report of each corner lists the 2,080 pins left out, and every one
-is a pin of a tree buffer below a clock gate, whose escaped name the VCD
-reader does not match. They take the zero activity of the gate outputs by
+annotates less than 98% of the pins. On r34's database it annotated 99.41%
+(351,707 of 353,807 pins), and all 154 clock gates were closed in the window.
+The annotation report of each corner lists the 2,100 pins left out, and every
+one is a pin of a tree buffer on the output net of a clock gate, whose escaped
+name the VCD reader does not match. They take the zero activity of the gate outputs by
 propagation.
 
 Timing views

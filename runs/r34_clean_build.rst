@@ -97,6 +97,24 @@ case analysis, and failed as it should with ``scan_en reaches no endpoint``.
 The clk skew at FF is now within 60 ps (56.3, from 66.5 in r33). At SS it stays 110.6 ps: its latest register is
 not a port register and no step moved it.
 
+Idle power
+----------
+
+``scripts/idle_power.sh`` (the script of ``make idle-power``) on r34's final database, at 3 threads, 05:19 to
+05:26:
+
+.. code-block:: text
+
+   idle_power: SS annotated 351707 of 353807 pins (99.41%) from idle.vcd with scope idle_power_tb/dut
+   idle_power: SS clock gates open in the window: 0 of 154
+   idle_power: SS total 31.1950 mW, internal 28.5965, switching 0.8686, leakage 1.7299
+   idle_power: SS clock network 2.1889 mW (7.0%), internal 1.2717, switching 0.8686, leakage 0.0486
+   idle_power: SS leakage by Vt class, RVT 0.1631 mW (9.4%), LVT 0.2308 mW (13.3%), SLVT 0.0472 mW (2.7%), macros 1.2890 mW (74.5%)
+   idle_power: TT total 31.4709 mW, internal 29.0377, switching 1.1016, leakage 1.3316
+   idle_power: PASS SS TT
+
+The 2,100 pins left out of the annotation are all pins of tree buffers on the output nets of clock gates.
+
 Outcome
 -------
 
