@@ -294,8 +294,9 @@ Hand-off views
 Checks not run
 ==============
 
-The layout of this block is signed off in run r35. Beyond the sign-off run,
-these are unchecked:
+The layout of this block is signed off by the clean ``make signoff`` of run
+r36 (r35, on the first clean build r34, gave the same figures). Beyond the
+sign-off run, these are unchecked:
 
 - The DRC deck runs on a sample of windows of the die that the sign-off
   command chooses (113 of 561 in run r35), not on the whole layout.

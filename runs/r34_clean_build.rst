@@ -13,7 +13,8 @@ route, the ECO and the vt stage give r32's and r33's figures to the last digit.
 
 r35: r34's views copied to ``views/`` (commit ccecf57), then ``make signoff`` in r34's build, which ran no stage
 again: the full ``signoff run`` and the own checks, from 04:46 to 05:14. The build's work tree lies outside the
-project folder, so ``lock`` and ``frozen`` found no locked copy there and read N/A.
+project folder, so ``lock`` found no locked copy there and read N/A; ``frozen`` reads N/A since the
+configuration freezes nothing.
 
 .. code-block:: text
 

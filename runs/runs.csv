@@ -33,4 +33,5 @@ r31,scan,release,0.0113,,0.0078,0,0,15045,a954fb8,"signoff run --release on r28'
 r32,scan,signoff,0.0061,,0.0060,0,0,15045,6e25b82,"clean make signoff with scan_en timed in shift (flow SDC with scan_en free), the outline sized on the scan netlist (core 315.36 x 157.68 um, die 52488 um2, 53.52% at the start of placement) and the wrapper assertion outside shift: hold buffers 5456 (4577 tree, 149 global route, 321 ECO); clk skew 129.3 SS 71.3 FF; SIGNOFF FAIL on crossings (shift, clk and aclk unrelated test clocks), clocks (30 port registers over 50 ps at SS, worst +78.0 ps, 9 at TT), electrical (3 pins over the slew limit at SS), rebuilt and record (views and record of release 1.1); own checks pass"
 r33,scan,signoff,0.0069,,0.0062,0,0,15045,8e364f2,"ECO stage again on r32 routed database: 8 clock drivers up a level, 2 unloaded tree buffers taken out, one SDFHx1 to SDFHx2 for slew, 323 hold buffers (5458 in all); three earlier starts stopped on EST-0104 (twice) and DRT-0222; clk skew 110.6 SS 66.5 FF; signoff run --record SIGNOFF FAIL on clocks only (2 of 989 port registers over 50 ps at SS, +55.0 ps), crossings electrical slack rebuilt pass; own checks pass"
 r34,scan,build,0.0069,,0.0062,0,0,15045,74e9966,"clean build from an empty build/ (make route at b37242e then make views vt-report at 74e9966, same stage keys): databases to the tree stage equal r32's, ECO as r33 (323 hold buffers, 5458 in all); vt stage swaps 5 clock buffers in two rounds (clkbuf_3_2_0_clk_regs to SLVT, 3 to LVT) and 1 logic cell; clk port registers -39.1 to +33.2 ps at SS, -20.7 to +33.7 ps at FF on the ECO's extraction"
-r35,scan,signoff,0.0069,,0.0062,0,0,15045,ccecf57,"make signoff in r34's build with r34's views committed, no stage run again: SIGNOFF PASS (29 passed; lock and frozen N/A outside the project folder), port skew 39.1 ps SS 32.1 TT 33.7 FF, clk skew 110.6 SS 56.3 FF, record 16 of 16 against r33's csv, rebuilt 5 of 5; own checks pass, scan_en report 16400 endpoints, hold +61.6 ps SS +27.2 ps FF"
+r35,scan,signoff,0.0069,,0.0062,0,0,15045,ccecf57,"make signoff in r34's build with r34's views committed, no stage run again: SIGNOFF PASS (29 passed; lock N/A outside the project folder, frozen N/A), port skew 39.1 ps SS 32.1 TT 33.7 FF, clk skew 110.6 SS 56.3 FF, record 16 of 16 against r33's csv, rebuilt 5 of 5; own checks pass, scan_en report 16400 endpoints, hold +61.6 ps SS +27.2 ps FF"
+r36,scan,signoff,0.0069,,0.0062,0,0,15045,ccecf57,"clean make signoff in the project folder with an empty build/, one make, 05:08 to 07:46: every stage log as r34, views equal to the committed r34 views; SIGNOFF PASS (30 passed, lock 3 of 3); own checks pass with r35's figures; floorplan check 53.52% starting utilization; CI command on a fresh clone with empty HOME passed beside it"

@@ -16,47 +16,48 @@ west edge to the output pins on the east edge.
 
 ## Targets and results
 
-Run r34 is a clean build of commit 74e9966 with an empty `build/`: every stage
-from RTL to GDS and the views. Run r35 is `make signoff` in r34's build once
-r34's views were committed (commit ccecf57): the full `signoff run` and every
-own check, with no stage run again. It ends in SIGNOFF PASS, and every own
-check passes. The table gives r35's figures (records in `runs/`). SS is
-0.63 V and 100 C, FF the fast corner.
+Run r36 is a clean `make signoff` of commit ccecf57 with an empty `build/`:
+every stage from RTL to GDS, the views, the full `signoff run` and every own
+check, in one `make`. It ends in SIGNOFF PASS, and every own check passes.
+Runs r34 (the first clean build of this flow) and r35 (`make signoff` in r34's
+build once its views were committed) gave the same figures. The table gives
+r36's figures (records in `runs/`). SS is 0.63 V and 100 C, FF the fast
+corner.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met in both modes at SS, TT and FF with extracted wires: worst setup +6.9 ps (SS), worst hold +6.2 ps (FF) | r35 | ccecf57 |
-| AXI4-Lite clock | 500 MHz, `clk` divided by two | `aclk` mean register arrival 10.0 ps after `clk`'s at SS and 7.0 ps at FF (clock report) | r35 | ccecf57 |
-| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | 989 `clk` port registers within 39.1 ps of the mean at SS, 32.1 ps at TT and 33.7 ps at FF; clock-pin slew at most 57.8 ps at TT | r35 | ccecf57 |
-| Clock skew | at most 100 ps at SS and 60 ps at FF | missed at SS: 110.6 ps; 56.3 ps at FF (clock report) | r35 | ccecf57 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between `clk` and `aclk` (`sdc` passes) | r35 | ccecf57 |
-| Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`, bench `workload`) | r35 | ccecf57 |
-| Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | r35 | ccecf57 |
-| Port budgets | 400 ps in, 450 ps out, 1.1 ns AXI, 2.0 ns of 5.0 ns for `scan_*` in `shift` (`scan_en` included) | in both SDC files, against the mean register clock arrival (`sdc` passes); paths from `scan_en` in `shift` (`make scan-en-report`): 16,400 endpoints reached, each with a setup and a hold check; worst setup +2,013.7 ps at SS and +2,429.9 ps at FF, worst hold +61.6 ps at SS and +27.2 ps at FF | r35 | ccecf57 |
-| Outline | 2:1 at 54% starting utilization, die at most 52,500 um2 | core 315.4 by 157.7 um, die 324.0 by 162.0 um (52,488 um2); 53.5% at the start of placement (floorplan check on r34's `2_floorplan.odb`) | r35 | ccecf57 |
-| Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side (floorplan check on r34); the LEF check passes on the views | r35 | ccecf57 |
-| Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker in the 113 windows that the deck ran | r35 | ccecf57 |
-| Static IR drop | 3% per rail | 13.1 mV (2.08%), fed at the M7 pins | r35 | ccecf57 |
-| Power | no target | 100.46 mW on the workload at SS (estimate, typical macro views) | r35 | ccecf57 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 0.4% SLVT, 81.1% RVT (`make vt-report`) | r35 | ccecf57 |
-| Size | about 50,000 cells | 93,929 cells after synthesis (ALTERNATES = 3), 101,020 logic cells in the final database | r35 | ccecf57 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | r35 | ccecf57 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r35 | ccecf57 |
+| Core clock | 1.0 GHz at SS with 5% OCV | setup and hold met in both modes at SS, TT and FF with extracted wires: worst setup +6.9 ps (SS), worst hold +6.2 ps (FF) | r36 | ccecf57 |
+| AXI4-Lite clock | 500 MHz, `clk` divided by two | `aclk` mean register arrival 10.0 ps after `clk`'s at SS and 7.0 ps at FF (clock report) | r36 | ccecf57 |
+| Clock tree | port registers within 50 ps of the mean, clock-pin slew at most 60 ps | 989 `clk` port registers within 39.1 ps of the mean at SS, 32.1 ps at TT and 33.7 ps at FF; clock-pin slew at most 57.8 ps at TT | r36 | ccecf57 |
+| Clock skew | at most 100 ps at SS and 60 ps at FF | missed at SS: 110.6 ps; 56.3 ps at FF (clock report) | r36 | ccecf57 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both SDC files, plus 20 ps between `clk` and `aclk` (`sdc` passes) | r36 | ccecf57 |
+| Throughput | 1 quad per cycle | 1.0 (`quads_per_cycle`, bench `workload`) | r36 | ccecf57 |
+| Latency | two quad rows plus at most 36 cycles (1,060) | 1,058 cycles (`latency_cycles`), L = 32 | r36 | ccecf57 |
+| Port budgets | 400 ps in, 450 ps out, 1.1 ns AXI, 2.0 ns of 5.0 ns for `scan_*` in `shift` (`scan_en` included) | in both SDC files, against the mean register clock arrival (`sdc` passes); paths from `scan_en` in `shift` (`make scan-en-report`): 16,400 endpoints reached, each with a setup and a hold check; worst setup +2,013.7 ps at SS and +2,429.9 ps at FF, worst hold +61.6 ps at SS and +27.2 ps at FF | r36 | ccecf57 |
+| Outline | 2:1 at 54% starting utilization, die at most 52,500 um2 | core 315.4 by 157.7 um, die 324.0 by 162.0 um (52,488 um2); 53.5% at the start of placement (floorplan check on r36's `2_floorplan.odb`) | r36 | ccecf57 |
+| Pin sides | pixels west, output east, AXI, clocks, resets and scan south | 218 west, 51 east, 127 south, no pin off its side (floorplan check on r36); the LEF check passes on the views | r36 | ccecf57 |
+| Signal layers | M1 to M7 | M2 to M7, no router marker, no judged DRC marker in the 113 windows that the deck ran | r36 | ccecf57 |
+| Static IR drop | 3% per rail | 13.1 mV (2.08%), fed at the M7 pins | r36 | ccecf57 |
+| Power | no target | 100.46 mW on the workload at SS (estimate, typical macro views) | r36 | ccecf57 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 0.4% SLVT, 81.1% RVT (`make vt-report`) | r36 | ccecf57 |
+| Size | about 50,000 cells | 93,929 cells after synthesis (ALTERNATES = 3), 101,020 logic cells in the final database | r36 | ccecf57 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.1% branches | r36 | ccecf57 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r36 | ccecf57 |
 
 
 ## Closed and open
 
 Closed: every target in the table above that is not marked missed, and
-every check of r35's `signoff run`. `signoff/pending` is empty.
+every check of r36's `signoff run`. `signoff/pending` is empty.
 
 Listed misses, with their causes (records in `runs/`):
 
 - `clk` skew, largest minus smallest register arrival: 110.6 ps at SS
-  against the specification's 100 ps (clock report on r34's final
+  against the specification's 100 ps (clock report on r36's final
   database). The tree of the larger core has longer branches, and the tree
   stage balances them on placement parasitics; the latest register at SS is
   not a port register, and no step after the tree moves it.
-- Hold buffers 5,458 and cell area 15,045 um2 (r34), against release 1.1's goals
+- Hold buffers 5,458 and cell area 15,045 um2 (r36), against release 1.1's goals
   of 5,000 and 15,000 um2 (5,126 and 15,045 in release 1.1). The OCV derate
   below the common point of two clock paths sets most of them (run r23), and
   the flow now also repairs hold on the scan enable and the chains.
@@ -65,8 +66,7 @@ Listed misses, with their causes (records in `runs/`):
 
 Open, or checked less than in full:
 
-- `lock` and `frozen` read N/A in r35, whose build work tree lay outside the
-  project folder; `signoff lock` passes in the project folder.
+- `frozen` reads N/A: the sign-off configuration freezes no file.
 - The DRC deck runs on 113 of the die's 561 windows, the sample that the
   sign-off command draws; the rest of the layout was not run through it.
 - The kit has no LVS deck: the GDS's metal and vias are traced to the cell
@@ -78,11 +78,11 @@ Open, or checked less than in full:
   (`doc/integration.rst`, Timing views).
 - The final netlist is proved equal to the synthesized netlist with
   `scan_en` at 0 and the scan outputs left out: 16,236 of 16,236 registers,
-  92 outputs and 1,262 macro inputs (r35).
+  92 outputs and 1,262 macro inputs (r36).
 - Coverage misses two lines (`rtl/mfnr_ingress.sv` lines 129 and 130) and
   two branches (the case at `rtl/mfnr_ingress.sv` line 129 and the condition
   at `rtl/mfnr_normalize.sv` line 173).
-- Two mutants of r35's draw survive (12 and 95), and no test catches them.
+- Two mutants of r36's draw survive (12 and 95), and no test catches them.
   Both were studied, and no output can change. A third, mutant 90 of r19's
   draw (the reset of the first `valid` register of the quad delay stuck at
   1), was studied by a random differential bench only: 400 runs with
@@ -111,7 +111,7 @@ Open, or checked less than in full:
 |---|---|---|---|
 | 1.0 (tag `v1.0`) | c59c5c1 | r19, r20 | first signed-off layout, with a clock trim after routing |
 | 1.1 (tag `v1.1`) | 12b7efd | r28, r31 | the clock tree balanced at its own stage, no clock edit after routing |
-| main | ccecf57 | r34, r35 | `scan_en` timed in `shift`; the outline sized on the netlist with its scan flops; the SRAM wrapper's assertion applies outside `shift`; late clock drivers moved up in the ECO, and late port registers given faster clock buffers in the vt stage |
+| main | ccecf57 | r36 (r34, r35) | `scan_en` timed in `shift`; the outline sized on the netlist with its scan flops; the SRAM wrapper's assertion applies outside `shift`; late clock drivers moved up in the ECO, and late port registers given faster clock buffers in the vt stage |
 
 To build a release again, check out its commit and run `make signoff` with an
 empty `build/`. The clock trim of 1.0 (`trim.tcl`, `eco_clock.tcl`) runs only
@@ -121,10 +121,11 @@ in that commit's flow; later layouts do not need it, and the copies in
 ## Status
 
 The signed-off releases are 1.0 (commit c59c5c1, tag `v1.0`) and 1.1
-(commit 12b7efd, tag `v1.1`, run r28). Main's layout is signed off in run r35
-(SIGNOFF PASS on r34's clean build), with no release tag. `views/` are r34's;
-`runs/signoff.csv` was written by `signoff run --record` in run r33, and r35's
-figures equal it (power 100.46 mW against 100.45).
+(commit 12b7efd, tag `v1.1`, run r28). Main's layout is signed off by the
+clean `make signoff` of run r36 (commit ccecf57), with no release tag.
+`views/` are r34's, which r36 rebuilt to the byte; `runs/signoff.csv` was
+written by `signoff run --record` in run r33, and r36's figures equal it
+(power 100.46 mW against 100.45).
 
 `ALTERNATES` stays at 3. ALTERNATES = 2 would come nearer the estimate of
 50,000 cells (75,568), but it drops one frame of the burst and two of the ten
